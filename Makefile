@@ -52,7 +52,7 @@ define timed
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/logs/stage_times.txt; exit $$status
 endef
 
-.PHONY: all libs synth outline floorplan place cts groute clean check-floorplan early model-test function ci vt-share feed-points FORCE
+.PHONY: all libs synth outline floorplan place cts groute route final signoff own-checks clean check-floorplan early model-test function ci vt-share feed-points FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -217,7 +217,7 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).function -j 8
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function -j 8
 
 # ==========================================================================
 # Continuous integration
@@ -305,6 +305,33 @@ vt-share:
 
 feed-points:
 	FEED_DB=$(abspath $(DB)) $(OPENROAD) -exit -no_init flow/checks/feed_points.tcl
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# The whole sign-off run and the own checks both run on the final
+# database, and the target fails if either fails. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+FINAL_DB    := $(BUILD)/6_final.odb
+
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: final $(SRAM_LIBS)
+	@status=0; \
+	for check in check-floorplan fourstate; do \
+	  $(MAKE) $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	for check in vt-share bank-latency scan-shift; do \
+	  $(MAKE) $$check DB=$(FINAL_DB) || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	$(MAKE) clock_report CLOCK_DB=$(FINAL_DB) || { echo "own check clock_report: FAIL"; status=1; }; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

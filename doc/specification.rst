@@ -483,3 +483,15 @@ The following conditions must be met outside this block before it ships.
   project's copy, so the set is this project's choice.
 * The video engine must store tiles and length tables in the layout of
   Section 1.4.
+
+10 RTL Freeze
+=============
+
+The RTL is frozen as of commit ``0fccdb3``, the last commit that changed
+``rtl/``. At that commit the synthesized cells and macros fill 51.85% of the
+core (52% aimed) at a die of 422.820 x 93.960 um (39,728.17 um2), with a core of
+420.660 x 91.800 um and an aspect ratio of 4.50.
+
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and is listed in this section with its commit.
+No change has been made since the freeze.

@@ -50,6 +50,10 @@ The sign-off configuration's size setting (`cells = 96000`) is twice the
 that doubles. That limit is left as it is locked, and the block is held to
 48,000 in the run records.
 
+The RTL is frozen as of commit `0fccdb3` (specification, Section 10). An
+RTL change after it needs a reason from a report, a review finding or a
+failing test.
+
 The run records are in `runs/`, with the runs table in `runs/runs.rst`.
 
 ## Tools
@@ -66,7 +70,7 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the reference model's tests, the sign-off checks of function
-(lock, design, bench, mutants) beside the flow through placement with its
+(lock, design, bench, coverage, mutants) beside the flow through placement with its
 placed-design checks, then the floorplan check and `signoff run --early`
 on the placed database. A run from a fresh clone with an empty HOME took
 21 minutes on 15 cores (placement 14 minutes), just over the 20 minutes
@@ -79,7 +83,9 @@ Other targets:
 | `make synth` | synthesis (`LANES=3` builds the three-lane variant beside it) |
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make cts`, `make groute` | clock tree and global route |
-| `make function` | `signoff run --only lock,design,bench,mutants` |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make signoff` | everything to GDS, the whole `signoff run` and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make own-checks` | floorplan, four-state, SLVT share, bank latency, scan shift and clock report on the final database |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make fourstate` | Icarus four-state simulation: no control output unknown after reset |
