@@ -265,8 +265,14 @@ head word count of a lane wraps from 3 to 0  none. A tile spans at most four wor
 6 Own Checks
 ============
 
-Two checks of the project's own cover what the testbench and sign-off do
-not. Each was seen to fail once on a bad input.
+The project's own checks cover the targets that the testbench and sign-off
+do not measure. The floorplan check holds the placed design to the outline
+(utilization and aspect), the macro row, the pin sides, the scan ports and
+the routing layers, as described in "Ketou-FBC Physical Plan", Section 7.
+The checks below cover unknown control outputs after reset (6.1), the scan
+chains (6.2), the bank read latency (6.3), the SLVT share (6.4) and the
+clock tree windows (6.5). Each of the five was seen to fail once on a bad
+input.
 
 6.1 Four-state simulation
 -------------------------
@@ -327,3 +333,153 @@ with the listing of the later one
 
 The database with the cut chain was made for this table only and is not
 kept.
+
+6.3 Bank read latency
+---------------------
+
+``make bank-latency`` reads the placed database (``DB=``, by default
+``3_place.odb``) in OpenROAD with the kit's slow LVT and SLVT Liberty files
+and the SRAM models, and counts register stages on connectivity alone. Each
+read input of a line bank's SRAM (``addr_in[7:0]``, ``ce_in`` and ``we_in``)
+is traced on its own, back through the register fan-in to the read-address
+and read-enable registers of ``u_read_xbar``. Scan inputs, clock gate
+enables and the SRAM's write data are not followed. Every path of up to five
+stages is counted. The write crossbar, the lanes and the frame control close
+loops from the bank registers back to the read-address registers at seven
+stages and more, so a longer path is not judged once a shorter one is found.
+An input with no path within five stages is searched on to ten. From the
+SRAM the check also walks forward to the registers that feed ``u_encoder``,
+up to six stages.
+
+The check fails unless every read input of every bank is exactly 2 stages
+from a read-address register and every SRAM is exactly 3 stages from the
+encoder's input registers, which gives the 5 cycles of "Ketou-FBC Block
+Specification", Section 2.4. It also fails unless every bank has as many
+registers at each edge, inside and outside the bank, as bank c0. A run
+takes about 20 seconds.
+
+The results are given in the following table.
+
+===================================================================== ========= ==========================================================================================
+Input                                                                 Result    First report line
+===================================================================== ========= ==========================================================================================
+``3_place.odb`` as it stands                                          PASS      ``bank_latency: pass, 12 banks at 2 + 3 = 5 stages``
+the same with one flop added ahead of ``addr_in[0]`` of bank y3       FAIL      ``FAIL u_bank_y3 addr_in[0]: 3 stage(s) from the read-address register, 2 expected``
+the same with ``addr_in[0]`` of bank y3 driven by ``read_address[0]`` FAIL      ``FAIL u_bank_y3 addr_in[0]: 1 stage(s) from the read-address register, 2 expected``
+the same with three flops added ahead of ``addr_in[0]`` of every bank FAIL      ``FAIL u_bank_c0 addr_in[0]: 5 stage(s) from the read-address register, 2 expected``
+the same with four flops added ahead of ``addr_in[0]`` of every bank  FAIL      ``FAIL u_bank_c0 addr_in[0]: 6 stage(s) from the read-address register, 2 expected``
+the same with nine flops added ahead of ``addr_in[0]`` of every bank  FAIL      ``FAIL u_bank_c0 addr_in[0]: no read-address register within 10 stages``
+===================================================================== ========= ==========================================================================================
+
+On the placed database every read input of the twelve banks is 2 stages
+from a read-address register. Both faults in bank y3 also failed on
+structure, with ``FAIL u_bank_y3 differs in structure from u_bank_c0``. A
+fault in every bank leaves the structure equal, and each of the three such
+databases gave one ``addr_in[0]`` line for each of the twelve banks. No fault
+was put on the path from the SRAM to the encoder. The six scratch databases
+were made for this table only and are not kept.
+
+6.4 SLVT share
+--------------
+
+``make vt-share`` reads a database (``DB=``, by default ``3_place.odb``) and
+counts its standard cells by the threshold suffix of their masters (``_L``,
+``_SL``, ``_R``, ``_SRAM``). Tap, filler, decap and antenna cells are left
+out. The check fails when SLVT cells are more than the specification's 35%
+of the counted cells. It runs in about 2 seconds.
+
+The results are given in the following table.
+
+================================================================= ========= ================================================
+Input                                                             Result    First report line
+================================================================= ========= ================================================
+``3_place.odb`` as it stands                                      PASS      ``vt_share: PASS SLVT 2.9% within 35.0%``
+``4_cts.odb`` as it stands                                        PASS      ``vt_share: PASS SLVT 2.8% within 35.0%``
+``3_place.odb`` with 18,000 LVT cells swapped to SLVT masters     FAIL      ``vt_share: FAIL SLVT 37.8% above 35.0%``
+================================================================= ========= ================================================
+
+The swap took the first 18,000 LVT instances in database order and gave
+each its SLVT master of the same name and size. The count line of that run
+read 51,580 cells, 32,105 LVT and 19,475 SLVT. The scratch database was made
+for this table only and is not kept.
+
+6.5 Clock report
+----------------
+
+``make clock_report`` reads a database with its clock tree (``CLOCK_DB=``,
+by default ``6_final.odb``) and the flow SDC, one corner per OpenROAD
+session, at the slow, typical and fast corners. It reads the extracted
+parasitics in ``CLOCK_SPEF`` when given, or else estimates the clock wires
+on M5 and M6 from placement. An arrival is taken midway between the early
+and late path. A feeding register of an SRAM is one that drives an SRAM
+input through buffers only. A corner fails on any of the following:
+
+* an SRAM whose clock leads its earliest-clocked feeding register by less
+  than 60 ps, or its latest-clocked feeding register by more than 150 ps
+* an SRAM with no clock or no feeding register
+* a register clock pin slew of 60 ps or more, at the typical corner only
+* a mean ``cfg_clk`` insertion delay more than 30 ps from that of
+  ``core_clk``
+
+An SRAM line of the report gives the SRAM, its number of feeding registers,
+the SRAM clock arrival, the earliest, latest and mean arrival of those
+registers, and the lead over the earliest and over the latest, in ps. Two
+scratch copies of ``4_cts.odb`` were made to show the SRAM window at work.
+In the first, the clock pin of ``u_bank_y3.u_sram.u_ram`` was moved from its
+own tap buffer to ``clknet_4_11__leaf_u_bank_y3.bank_clk``, the leaf that
+clocks ``address[0]`` of the bank. In the second, the clock pin of
+``address[0]`` of bank y3 was moved to the SRAM's own tap net
+(``sram_clock_buffer_7_net``). None of these runs read a SPEF.
+
+The results are given in the following table.
+
+============================================================ ========= ==========================================================================================
+Input and corner                                             Result    Report line
+============================================================ ========= ==========================================================================================
+``4_cts.odb`` as it stands, slow                             PASS      ``clock_report: pass at the slow corner``
+``4_cts.odb`` as it stands, typical                          FAIL      ``FAIL core_clk clock pin slew 84.1 ps, limit 60.0 ps, 23 pins over``
+``4_cts.odb`` as it stands, fast                             PASS      ``clock_report: pass at the fast corner``
+SRAM of bank y3 on the address register leaf, slow           FAIL      ``u_bank_y3.u_sram.u_ram 74 405.7 389.0 400.5 393.4 -16.7 -5.1 FAIL outside 60.0 to 150.0``
+SRAM of bank y3 on the address register leaf, typical        FAIL      ``u_bank_y3.u_sram.u_ram 74 306.6 293.2 301.8 297.1 -13.4 -4.9 FAIL outside 60.0 to 150.0``
+SRAM of bank y3 on the address register leaf, fast           FAIL      ``u_bank_y3.u_sram.u_ram 74 252.0 240.4 248.5 244.1 -11.6 -3.5 FAIL outside 60.0 to 150.0``
+``address[0]`` of bank y3 on the SRAM's own tap, slow        FAIL      ``u_bank_y3.u_sram.u_ram 74 267.1 267.0 397.8 390.7 -0.2 130.7 FAIL outside 60.0 to 150.0``
+``address[0]`` of bank y3 on the SRAM's own tap, typical     FAIL      ``u_bank_y3.u_sram.u_ram 74 200.1 200.0 301.4 295.2 -0.1 101.3 FAIL outside 60.0 to 150.0``
+``address[0]`` of bank y3 on the SRAM's own tap, fast        FAIL      ``u_bank_y3.u_sram.u_ram 74 162.3 162.2 248.5 242.6 -0.1 86.2 FAIL outside 60.0 to 150.0``
+============================================================ ========= ==========================================================================================
+
+On ``4_cts.odb`` the report fails on the leaf slew at the typical corner
+only, which is an open item of run r10, and every SRAM lead is within the
+window at all three corners. At the typical corner both scratch copies gave
+their SRAM line after the slew line. With the early feeding register the
+mean of the 74 registers still leads by 80.3 to 123.6 ps over the three
+corners, and only the lead over the earliest register shows the fault. No
+scratch fault reached the upper bound. With ``CLOCK_LEAD_MAX=100`` the
+unmodified database failed at the slow corner on 15 of its 16 SRAMs.
+
+The leads of the unmodified database over the earliest and the latest
+feeding register, in ps, are given in the following table.
+
+================================= ======== ======== ======== ======== ======== ========
+SRAM                              Slow min Slow max  Typ min  Typ max Fast min Fast max
+================================= ======== ======== ======== ======== ======== ========
+``u_bank_c0.u_sram.u_ram``           112.0    116.4     84.6     88.6     69.4     73.3
+``u_bank_c1.u_sram.u_ram``           120.0    124.5     91.7     96.0     76.3     80.7
+``u_bank_c2.u_sram.u_ram``            92.4     95.1     71.6     74.2     60.2     62.7
+``u_bank_c3.u_sram.u_ram``           136.9    142.6    101.7    106.7     82.6     87.3
+``u_bank_y0.u_sram.u_ram``           121.1    132.5     92.8    103.2     78.1     88.1
+``u_bank_y1.u_sram.u_ram``           121.4    130.6     91.7    100.7     75.9     85.1
+``u_bank_y2.u_sram.u_ram``           122.4    124.7     93.4     95.6     78.2     80.5
+``u_bank_y3.u_sram.u_ram``           123.8    132.7     94.4    102.6     79.1     87.2
+``u_bank_y4.u_sram.u_ram``           106.8    113.6     78.3     84.7     63.2     69.6
+``u_bank_y5.u_sram.u_ram``           127.2    132.0     93.3     97.5     74.7     78.9
+``u_bank_y6.u_sram.u_ram``           105.9    127.8     76.3     97.9     60.1     81.9
+``u_bank_y7.u_sram.u_ram``           112.8    123.9     82.0     93.6     64.9     77.5
+``u_packer.u_out_buf.u_ram``          99.6    114.8     75.5     87.5     62.1     72.5
+``u_tile_fetch.u_in_buf.u_ram``      117.8    132.6     91.2    103.9     76.5     88.5
+``u_tile_fetch.u_len_c.u_ram``       111.1    137.3     85.5    107.9     71.6     92.5
+``u_tile_fetch.u_len_y.u_ram``       119.4    145.5     93.5    115.8     79.0    100.0
+================================= ======== ======== ======== ======== ======== ========
+
+The narrowest lead is 60.1 ps, at ``u_bank_y6.u_sram.u_ram`` at the fast
+corner, 0.1 ps inside the window. The two scratch databases were made for
+this table only and are not kept.

@@ -45,22 +45,26 @@ proc cell_name {pin} {
   get_full_name [get_cells -of_objects $pin]
 }
 
-# Registers and SRAMs one stage before a cell. A register that holds its
-# own value feeds itself, and that loop is no stage.
-proc predecessors {name} {
-  if {[dict exists $::predecessor_memo $name]} {
-    return [dict get $::predecessor_memo $name]
-  }
+# Registers and SRAMs one stage before some pins of cell owner
+proc registers_before {pins owner} {
   set found {}
-  set pins [data_pins [get_cells $name]]
   if {[llength $pins]} {
     foreach pin [get_fanin -to $pins -flat -startpoints_only -trace_arcs all] {
-      if {[get_property $pin is_register_clock] && [cell_name $pin] ne $name} {
+      if {[get_property $pin is_register_clock] && [cell_name $pin] ne $owner} {
         lappend found [cell_name $pin]
       }
     }
   }
-  set found [lsort -unique $found]
+  lsort -unique $found
+}
+
+# A register that holds its own value feeds itself, and that loop is no
+# stage.
+proc predecessors {name} {
+  if {[dict exists $::predecessor_memo $name]} {
+    return [dict get $::predecessor_memo $name]
+  }
+  set found [registers_before [data_pins [get_cells $name]] $name]
   dict set ::predecessor_memo $name $found
   return $found
 }
@@ -105,6 +109,30 @@ proc walk {start step is_target depth} {
     lappend layers [lsort -unique $next]
   }
   list $layers $edges
+}
+
+# Stage counts from one SRAM input back to a read-address register. Every
+# path up to depth near is counted, and past it the search goes on only
+# until the first register is found, up to depth far. Targets end a path,
+# and a path through the SRAM itself is dropped.
+proc input_lengths {sram pin near far} {
+  set layer [registers_before $pin $sram]
+  set lengths {}
+  for {set level 1} {$level <= $far && [llength $layer]} {incr level} {
+    if {$level > $near && [llength $lengths]} break
+    set next {}
+    foreach name $layer {
+      if {[is_read_address $name]} {
+        lappend lengths $level
+        continue
+      }
+      foreach other [predecessors $name] {
+        if {$other ne $sram} { lappend next $other }
+      }
+    }
+    set layer [lsort -unique $next]
+  }
+  lsort -integer -unique $lengths
 }
 
 # Cells of the walk from which a target is reached
@@ -186,9 +214,14 @@ if {[llength [get_cells -quiet u_encoder.*]] == 0} {
 # Trace
 # ==========================================================================
 
-# Paths up to three stages longer than planned are seen on either side.
-set front_depth 5
-set back_depth  6
+# The write crossbar, the lanes and the frame control close loops from the
+# bank registers back to the read-address registers, seven stages and more
+# from the SRAM. Paths longer than five stages are therefore not judged once
+# a shorter one is found. An input with none within five is searched on to
+# ten stages, and it fails with its first length or as unreached.
+set front_depth  5
+set search_depth 10
+set back_depth   6
 set planned_front 2
 set planned_back  3
 
@@ -237,13 +270,19 @@ foreach bank [lsort [dict keys $banks]] {
   # Read address to SRAM
   lassign [walk $sram predecessors is_read_address $front_depth] front_layers front_edges
   set front_path [on_path $front_layers $front_edges is_read_address]
+
+  # Read address to each read input
+  set inputs [dict create]
   set front_lengths {}
-  for {set level 1} {$level <= $front_depth} {incr level} {
-    foreach name [lindex $front_layers $level] {
-      if {[is_read_address $name]} { lappend front_lengths $level }
-    }
+  foreach pin [data_pins [get_cells $sram]] {
+    set lengths [input_lengths $sram $pin $front_depth $search_depth]
+    dict lappend inputs [expr {[llength $lengths] ? [join $lengths /] : "none"}] [get_property $pin lib_pin_name]
+    lappend front_lengths {*}$lengths
   }
   set front_lengths [lsort -integer -unique $front_lengths]
+  if {[dict size $inputs] == 0} {
+    lappend failures "$bank: no read input on $sram"
+  }
 
   # SRAM to encoder input
   lassign [walk $sram successors is_encoder_input $back_depth] back_layers back_edges
@@ -277,13 +316,24 @@ foreach bank [lsort [dict keys $banks]] {
     dict set edges $edge $names
     puts $bank_report_channel [format "  edge %2d  %4d  %s" $edge [llength $names] [summary $names]]
   }
+  dict for {lengths pins} $inputs {
+    puts $bank_report_channel [format "  read address to %s: %s stage(s)" [summary $pins] \
+      [expr {$lengths eq "none" ? "none within $search_depth" : $lengths}]]
+  }
   puts $bank_report_channel [format "  read address to SRAM: %s stage(s), SRAM to encoder input: %s stage(s)" \
     [expr {[llength $front_lengths] ? [join $front_lengths /] : "no path"}] \
     [expr {[llength $back_lengths] ? [join $back_lengths /] : "no path"}]]
 
-  if {$front_lengths ne [list $planned_front] || $back_lengths ne [list $planned_back]} {
-    set found [lmap lengths [list $front_lengths $back_lengths] { expr {[llength $lengths] ? [join $lengths /] : "none"} }]
-    lappend failures "$bank: [join $found " + "] stages, $planned_front + $planned_back expected"
+  dict for {lengths pins} $inputs {
+    if {$lengths eq "none"} {
+      lappend failures "$bank [summary $pins]: no read-address register within $search_depth stages"
+    } elseif {$lengths ne $planned_front} {
+      lappend failures "$bank [summary $pins]: $lengths stage(s) from the read-address register, $planned_front expected"
+    }
+  }
+  if {$back_lengths ne [list $planned_back]} {
+    set found [expr {[llength $back_lengths] ? [join $back_lengths /] : "none"}]
+    lappend failures "$bank: $found stages from SRAM to encoder input, $planned_back expected"
   }
   dict set bank_edges $bank $edges
 

@@ -146,9 +146,11 @@ if {abs($offset) > $balance_max} {
 # SRAM clock lead
 # ==========================================================================
 
+# The window holds for every feeding register, so the lead is judged over
+# the earliest and the latest of them. The mean is listed for reference.
 puts ""
 puts "SRAM clock lead over the registers that feed it, $corner corner (ps)"
-puts [format "%-30s %8s %9s %9s %7s" SRAM Feeders "SRAM clk" Registers Lead]
+puts [format "%-30s %8s %9s %9s %9s %9s %9s %9s" SRAM Feeders "SRAM clk" Earliest Latest Mean "Lead min" "Lead max"]
 foreach sram [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] { get_full_name $cell }]] {
   set clock_pin [get_pins $sram/clk]
   set feeders {}
@@ -164,14 +166,16 @@ foreach sram [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ fak
     continue
   }
   set sram_time [arrival $clock_pin]
-  set register_time [mean [lmap pin $feeders { arrival $pin }]]
-  set lead [expr {$register_time - $sram_time}]
+  set times [lsort -real [lmap pin $feeders { arrival $pin }]]
+  set lead_first [expr {[lindex $times 0] - $sram_time}]
+  set lead_last  [expr {[lindex $times end] - $sram_time}]
   set verdict ""
-  if {$lead < $lead_min || $lead > $lead_max} {
+  if {$lead_first < $lead_min || $lead_last > $lead_max} {
     set verdict "  FAIL outside $lead_min to $lead_max"
     incr failures
   }
-  puts [format "%-30s %8d %9.1f %9.1f %7.1f%s" $sram [llength $feeders] $sram_time $register_time $lead $verdict]
+  puts [format "%-30s %8d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f%s" $sram [llength $feeders] $sram_time \
+    [lindex $times 0] [lindex $times end] [mean $times] $lead_first $lead_last $verdict]
 }
 
 unsuppress_message STA 101
