@@ -52,7 +52,7 @@ define timed
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/logs/stage_times.txt; exit $$status
 endef
 
-.PHONY: all libs synth outline floorplan place cts groute route final signoff own-checks clean check-floorplan early model-test function ci vt-share feed-points FORCE
+.PHONY: all libs synth outline floorplan place cts groute route eco final picture signoff own-checks clean check-floorplan early model-test function ci vt-share feed-points FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -158,13 +158,27 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/groute.sum
 # Detailed route
 # ==========================================================================
 
-route: $(BUILD)/5_route.odb
+route: $(BUILD)/5_3_fillcell.odb
 
 $(STAMPS)/route.sum: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp, cat $(STAMPS)/groute.sum; sha256sum $(BUILD)/5_1_grt.odb)
 
-$(BUILD)/5_route.odb: $(STAMPS)/route.sum
-	$(call timed, $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, route)
+$(BUILD)/5_3_fillcell.odb: $(STAMPS)/route.sum
+	$(call timed, $(ORFS) do-5_2_route do-5_3_fillcell, route)
+
+# ==========================================================================
+# ECO
+# ==========================================================================
+
+# Timing repair on the routed database, with extracted parasitics. Its
+# result takes the place of the flow's 5_route.odb.
+eco: $(BUILD)/5_route.odb
+
+$(STAMPS)/eco.sum: $(BUILD)/5_3_fillcell.odb FORCE
+	$(call stamp, cat $(STAMPS)/route.sum; $(call settings,ECO); sha256sum $(BUILD)/5_3_fillcell.odb flow/eco/eco.tcl)
+
+$(BUILD)/5_route.odb: $(STAMPS)/eco.sum
+	$(call timed, $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco, eco)
 
 # ==========================================================================
 # Final
@@ -173,7 +187,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sum
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 $(STAMPS)/final.sum: $(BUILD)/5_route.odb FORCE
-	$(call stamp, cat $(STAMPS)/route.sum; $(call settings,Final); sha256sum $(BUILD)/5_route.odb $(wildcard flow/final/*.tcl))
+	$(call stamp, cat $(STAMPS)/eco.sum; $(call settings,Final); sha256sum $(BUILD)/5_route.odb $(wildcard flow/final/*.tcl))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/final.sum
 	$(call timed, $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds, final)
@@ -332,6 +346,21 @@ own-checks: final $(SRAM_LIBS)
 	done; \
 	$(MAKE) clock_report CLOCK_DB=$(FINAL_DB) || { echo "own check clock_report: FAIL"; status=1; }; \
 	exit $$status
+
+# ==========================================================================
+# Layout picture
+# ==========================================================================
+
+.PHONY: picture
+
+PICTURE_DB  ?= $(BUILD)/6_final.odb
+PICTURE     ?= $(BUILD)/reports/layout.png
+PYTHON_EXE  ?= python3
+
+picture: $(PICTURE_DB)
+	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_DEF=$(abspath $(BUILD))/picture.def \
+	  $(OPENROAD) -exit -no_init flow/report/picture_def.tcl > /dev/null
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/report/layout_picture.py $(BUILD)/picture.def $(PICTURE)
 
 clean:
 	rm -rf $(BUILD)

@@ -114,8 +114,21 @@ export SETUP_SLACK_MARGIN      = 0
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 
+# Timing repair waits for the routed database (the ECO stage). Repair
+# after global route legalized its buffers by moving cells up to 19 um,
+# and the incremental route that followed ran for over an hour (run r11).
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export PRE_GLOBAL_ROUTE_TCL    = $(KETOU_ROOT)/flow/route/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(KETOU_ROOT)/flow/route/channel_report.tcl
+
+# ==========================================================================
+# ECO
+# ==========================================================================
+
+# Margins in ps for the repair on the routed database
+export ECO_SETUP_MARGIN        = 5
+export ECO_HOLD_MARGIN         = 5
 
 # ==========================================================================
 # Final

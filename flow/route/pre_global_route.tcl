@@ -32,10 +32,3 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
-
-# Timing repair after global route
-# In run r10 the repair after global route spent over 470 passes on one
-# clock-gate enable at -12.5 ps while working through all 503 violating
-# endpoints. It now works on the worst 5% of them; the worst path is
-# always among those repaired.
-set ::env(TNS_END_PERCENT) 5
