@@ -46,7 +46,7 @@ remove_fillers
 global_route -start_incremental
 
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 10 -skip_buffer_removal -skip_pin_swap \
   -max_iterations 200 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 

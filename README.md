@@ -14,31 +14,32 @@ hooks.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, constraints and the
-flow through placement are complete at full size, and the placed design
-meets setup at the slow corner. The clock tree is built to the plan's
-structure and global route converges with no overflow (run r10), but the
-repair after global route, detailed routing, the GDS, the hand-off views
-and a whole sign-off run are not done. The open items are listed in
-`signoff/pending`. The figures below come from commit
-`0fccdb3` (placement run r06, mutant run of `make function`) unless the
-source says otherwise.
+The block is **not signed off**. The RTL is frozen, and the testbench,
+constraints and the flow through placement and the clock tree are complete
+at full size. Global route converges with no overflow, but timing repair
+after it could not be finished in the flow (run r11), so the flow now
+routes without it and repairs timing in an ECO stage on the routed
+database. Detailed route of run r12 had not finished when this status was
+written, so there is no GDS, no hand-off view and no whole sign-off run
+yet. The open items are listed in `signoff/pending`. The figures below come
+from commit `0fccdb3` (placement run r06, mutant run of `make function`)
+unless the source says otherwise.
 
 The targets against the measured results are given in the following table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 48 core cycles a superblock | 47.346 | bench run `workload` |
-| Clock | 888.889 ps at SS, 0.63 V, 100 C, 5% OCV | placed WNS +8.1 ps, TNS 0 (ideal clocks); +0.2 ps setup and +9.1 ps hold after the tree (flow estimate, run r10) | run r06 |
+| Clock | 888.889 ps at SS, 0.63 V, 100 C, 5% OCV | placed WNS +8.1 ps (ideal clocks); +0.2 ps setup and +9.1 ps hold after the tree (run r10); -83.3 ps setup with global-route parasitics before repair, -12.6 ps after it (run r11) | runs r06, r10, r11 |
 | Size | about 48,000 cells at 4 lanes | 46,950 cells without buffers and ties | run r06 |
 | Lanes | 3 to 4, planned 4 | 4 (3 lanes give 40,386 cells and 64 cycles a superblock) | run r01 |
-| Outline | 4.5:1 strip, 52% starting utilization | 422.8 x 94.0 um, 51.9% with scan flops | run r06 |
+| Outline | 4.5:1 strip, 52% starting utilization | 422.820 x 93.960 um (39,728 um2), 51.85% with scan flops | run r06 |
 | Macros | 16 in one row between two bands | 16, placed by query, floorplan check passes | run r06 |
-| SRAM clock lead | 60 to 150 ps over the bank-side registers | 61.6 to 139.1 ps over the corners (placement parasitics) | run r10 |
-| Clock leaf slew | at most 60 ps at the typical corner | 84.1 ps on 23 pins, open | run r10 |
-| Global route | no overflow | 0 with per-layer adjustments (870 with the stock ones, run r07) | run r10 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | set in the flow, not yet routed | |
-| SLVT share | at most 35% of cells | 2.9% after placement | run r06 |
+| SRAM clock lead | 60 to 150 ps over every bank-side register | 60.1 to 145.5 ps over the corners (placement parasitics) | run r10 database, verification plan Section 6.5 |
+| Clock leaf slew | at most 60 ps at the typical corner | 84.1 ps on 23 pins after the tree, open | run r10 |
+| Global route | no overflow | 0 with per-layer adjustments (870 with the stock ones, run r07) | runs r10 to r12 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | set in the flow, detailed route running | run r12 |
+| SLVT share | at most 35% of cells | 2.8% after the tree | run r10 database |
 | Static IR drop | at most 3% per rail | 1.31% VDD, 1.09% VSS (estimate on a placed database) | physical plan, Section 5 |
 | Bank read latency | 5 cycles, equal for all 12 banks | 2 + 3 = 5 register stages for every bank in the placed netlist | run r06 |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | `signoff run --only coverage` at 0fccdb3 |
@@ -92,7 +93,8 @@ Other targets:
 | `make scan-shift` | flush of every scan chain of the placed netlist |
 | `make bank-latency`, `make bank-table` | read pipeline trace and hand-off bank table |
 | `make vt-share` | SLVT share of the cells |
-| `make route`, `make final`, `make views` | detailed route, GDS and the hand-off views |
+| `make route`, `make eco`, `make final` | detailed route, timing repair on the routed database, GDS |
+| `make views`, `make picture` | hand-off views and the layout picture of the final database |
 
 `build/` holds every generated file and is never committed.
 
