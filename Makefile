@@ -161,7 +161,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/groute.sum
 route: $(BUILD)/5_3_fillcell.odb
 
 $(STAMPS)/route.sum: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp, cat $(STAMPS)/groute.sum; sha256sum $(BUILD)/5_1_grt.odb)
+	$(call stamp, cat $(STAMPS)/groute.sum; $(call settings,Detailed route); sha256sum $(BUILD)/5_1_grt.odb)
 
 $(BUILD)/5_3_fillcell.odb: $(STAMPS)/route.sum
 	$(call timed, $(ORFS) do-5_2_route do-5_3_fillcell, route)

@@ -123,6 +123,16 @@ export PRE_GLOBAL_ROUTE_TCL    = $(KETOU_ROOT)/flow/route/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(KETOU_ROOT)/flow/route/channel_report.tcl
 
 # ==========================================================================
+# Detailed route
+# ==========================================================================
+
+# In run r12 the router was down to 3 violations after 14 passes and to
+# one after 20, and then spent over 20 more passes, about 2 minutes each,
+# on that last one. Passes stop at 20; a violation left over is repaired by
+# the ECO stage's own route or listed.
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# ==========================================================================
 # ECO
 # ==========================================================================
 

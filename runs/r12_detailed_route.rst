@@ -26,12 +26,38 @@ report read the following (slow corner, global-route parasitics).
 The worst path is the clock-gate enable of run r11, and 25 pins broke the
 320 ps slew limit on the synchronized reset's buffer tree.
 
-Detailed route used 11.9 GB. Its first passes gave the following counts.
+Detailed route used 11.9 GB. The violations after each pass are given in
+the following table.
 
 ============ =========== ==========
 Pass         Violations  Time (min)
 ============ =========== ==========
-0            24,091      34
-1            4,539       29
-2            3,702       17
+1            24,091      34
+2            4,539       29
+3            3,702       17
+4            693
+8            151
+11           66
+14           3
+20 to 41     1           about 2 each
 ============ =========== ==========
+
+The router kept working on one violation from the 20th pass on, and had
+reached its 41st pass when the run was stopped with the session. So run r12 produced no routed database, and the
+ECO, the GDS and the sign-off run are not part of it. The flow now stops
+detailed route after 20 passes (commit of this record); a violation left
+over is repaired by the ECO stage's own route or listed.
+
+The router's report after its 41st pass gives the last violation, a short on M2
+in the north band above the input buffer, where the bins that hold the
+read-data capture registers and their hold buffers were at 98% cell
+density after the tree (run r09).
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:net14825 net:net23387
+           bbox = (176.6110, 83.6100) - (176.7290, 83.6280) on Layer M2
+
+After the sixth pass the 314 violations were mostly end-of-line keep-out (143),
+shorts (81), end-of-line spacing (35) and metal spacing (32).

@@ -39,8 +39,8 @@ r12   3ef07f7    detail route  -83.3 (7) -10,014 (7) n/a        0         (8)   
 (6) After the repair that follows global route, global-route
     parasitics; the incremental route after it was stopped.
 (7) At global route without repair, global-route parasitics.
-(8) 24,091 violations after the first pass of detailed route, 3,702
-    after the third.
+(8) 24,091 violations after the first pass of detailed route, one from
+    the 20th pass on; stopped in the 41st pass, with no database written.
 
 Run r08 is `.ci/run` in a fresh clone with an empty HOME: it passed in 21
 minutes (Yosys 131 s, floorplan 122 s, placement 857 s), with the flow's

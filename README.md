@@ -19,9 +19,10 @@ constraints and the flow through placement and the clock tree are complete
 at full size. Global route converges with no overflow, but timing repair
 after it could not be finished in the flow (run r11), so the flow now
 routes without it and repairs timing in an ECO stage on the routed
-database. Detailed route of run r12 had not finished when this status was
-written, so there is no GDS, no hand-off view and no whole sign-off run
-yet. The open items are listed in `signoff/pending`. The figures below come
+database. Detailed route of run r12 came down to one violation after 20
+passes but had not ended after 41 and was stopped with the session, so
+there is no routed database, no GDS, no hand-off view and no whole
+sign-off run yet. Detailed route now stops after 20 passes. The open items are listed in `signoff/pending`. The figures below come
 from commit `0fccdb3` (placement run r06, mutant run of `make function`)
 unless the source says otherwise.
 
@@ -38,7 +39,7 @@ The targets against the measured results are given in the following table.
 | SRAM clock lead | 60 to 150 ps over every bank-side register | 60.1 to 145.5 ps over the corners (placement parasitics) | run r10 database, verification plan Section 6.5 |
 | Clock leaf slew | at most 60 ps at the typical corner | 84.1 ps on 23 pins after the tree, open | run r10 |
 | Global route | no overflow | 0 with per-layer adjustments (870 with the stock ones, run r07) | runs r10 to r12 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | set in the flow, detailed route running | run r12 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | one detailed-route violation (M2 short) left after 20 passes; no database written | run r12 |
 | SLVT share | at most 35% of cells | 2.8% after the tree | run r10 database |
 | Static IR drop | at most 3% per rail | 1.31% VDD, 1.09% VSS (estimate on a placed database) | physical plan, Section 5 |
 | Bank read latency | 5 cycles, equal for all 12 banks | 2 + 3 = 5 register stages for every bank in the placed netlist | run r06 |
