@@ -525,3 +525,15 @@ The following items are open.
 * Tap rule. Every row segment in the channels (7.84 um long) got an end
   cap that is also a tap, but the sign-off tap rule has not been run on a
   placed database of this floorplan.
+* Clock-gate enables. Every enable is ORed with the synchronized core
+  reset, which also resets about 11,000 flops, and the gates are clocked
+  about 180 ps ahead of their flops. With global-route wires these enables
+  are the worst setup paths (-83.3 ps before repair, run r12).
+* Hold buffers. Scan neighbours under different clock gates, some of them
+  nested (lane gate, then slot gates), are clocked up to 70 ps apart, and
+  hold repair after the tree needs about 10,000 buffers. The clock-leaf
+  repair ahead of global route moves some leaves by 15 to 25 ps after that
+  repair.
+* North band. The last detailed-route violation of run r12 lies above the
+  input buffer, in the bins that hold the read-data capture registers and
+  their hold buffers.
