@@ -23,6 +23,10 @@ report read the following (slow corner, global-route parasitics).
    wns max -83.30
    cfg_clk period_min = 1798.80 fmax = 555.93
 
+`make groute` at commit d8da380, with the setting in the flow settings,
+repeated this global route exactly (the same slack, TNS, 564,604 vias and
+725,569 um) in 1,272 s.
+
 The worst path is the clock-gate enable of run r11, and 25 pins broke the
 320 ps slew limit on the synchronized reset's buffer tree.
 
