@@ -171,14 +171,22 @@ $(BUILD)/5_3_fillcell.odb: $(STAMPS)/route.sum
 # ==========================================================================
 
 # Timing repair on the routed database, with extracted parasitics. Its
-# result takes the place of the flow's 5_route.odb.
+# result takes the place of the flow's 5_route.odb. ECO=0 takes the routed
+# database as it is (the flow's own copy step), for a run that states that
+# its ECO was left out; the stamp records the choice.
+ECO         ?= 1
+
 eco: $(BUILD)/5_route.odb
 
 $(STAMPS)/eco.sum: $(BUILD)/5_3_fillcell.odb FORCE
-	$(call stamp, cat $(STAMPS)/route.sum; $(call settings,ECO); sha256sum $(BUILD)/5_3_fillcell.odb flow/eco/eco.tcl)
+	$(call stamp, echo ECO=$(ECO); cat $(STAMPS)/route.sum; $(call settings,ECO); sha256sum $(BUILD)/5_3_fillcell.odb flow/eco/eco.tcl)
 
 $(BUILD)/5_route.odb: $(STAMPS)/eco.sum
+ifeq ($(ECO),1)
 	$(call timed, $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco, eco)
+else
+	$(call timed, $(ORFS) do-5_route do-5_route.sdc, eco-skipped)
+endif
 
 # ==========================================================================
 # Final

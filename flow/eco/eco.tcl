@@ -87,7 +87,9 @@ foreach net [dict values $touched] {
 puts "ECO: [dict size $touched] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# The same pass limit as the detailed route stage (flow/config.mk)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 
 # ==========================================================================
 # Fill and write
