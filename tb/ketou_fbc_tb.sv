@@ -881,6 +881,8 @@ module ketou_fbc_tb;
     interval = u_write_memory.superblock_interval();
     report_throughput("workload");
     $display("FIGURE superblock_cycles %0.3f", interval);
+    assert (interval <= 48.0)
+      else $error("cycle %0d superblock interval %0.3f cycles in the workload, limit 48", cycle, interval);
   endtask
 
   // Largest tiles at the stated latency cover and above it
