@@ -536,4 +536,14 @@ The following items are open.
   repair.
 * North band. The last detailed-route violation of run r12 lies above the
   input buffer, in the bins that hold the read-data capture registers and
-  their hold buffers.
+  their hold buffers, and so does the one left in run r13 (an M4 spacing
+  violation to VDD at x 176.77, y 83.41 um).
+* Static drop on the routed block. The sign-off run of run r13 reads a
+  VSS drop of 3.36% (limit 3%) at the read crossbar's block-clock root
+  buffer (x 280.7, y 15.1 um), in the south band between two feed points.
+* SRAM clock lead on the routed block. With extracted parasitics (run r13)
+  the lead ranges over 40.0 to 206.0 ps across the corners, against 60 to
+  150 ps: too short for the output buffer and four line banks at the fast
+  corner, too long for the input buffer and the luma length table at the
+  slow corner, whose latest feeders are the read-data capture registers
+  in the north band.

@@ -12,22 +12,23 @@ table, with its record beside this file. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and the locked uncertainty. Hold is at the
 fast corner. Area is the standard-cell area after the last stage reached.
 
-===== ========== ============= ========= =========== ========== ========= ===== ==============
-Run   Commit     Stage reached WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC   Cell area um2
-===== ========== ============= ========= =========== ========== ========= ===== ==============
-r01   (snapshot) synthesis     n/a       n/a         n/a        n/a       n/a   6,881 (4 lanes)
-r02   (snapshot) placement     -90.4     -4,533      -66.8 (1)  not run   n/a   not recorded
-r03   06fa58c    placement     -1.5      -10.5       -63.3 (1)  not run   n/a   8,128 (2)
-r04   d926508    placement     +26.4     0           -67.2 (1)  not run   n/a   8,141 (2)
-r05   2c64cef    placement     -146.8    -8,703      n/a (1)    not run   n/a   n/a
-r06   0fccdb3    placement     +8.1      0           n/a (1)    not run   n/a   8,098 (2)
-r07   0fccdb3    global route  -7.5 (3)  n/a         +6.9 (3)   870 (4)   n/a   n/a
-r08   6152bd6    placement     +17.4     0           n/a (1)    not run   n/a   n/a
-r09   0fccdb3    global route  n/a       n/a         n/a        0 (5)     n/a   n/a
-r10   fe07d29    global route  +0.2 (3)  n/a         +9.1 (3)   0         n/a   n/a
-r11   02f9c79    global route  -12.6 (6) -5,632 (6)  +10 (6)    0         n/a   n/a
-r12   3ef07f7    detail route  -83.3 (7) -10,014 (7) n/a        0         (8)   n/a
-===== ========== ============= ========= =========== ========== ========= ===== ==============
+=== ========== ============= ========== =========== ========= ======== ====== ===============
+Run Commit     Stage reached WNS (ps)   TNS (ps)    Hold (ps) Overflow DRC    Cell area um2
+=== ========== ============= ========== =========== ========= ======== ====== ===============
+r01 (snapshot) synthesis     n/a        n/a         n/a       n/a      n/a    6,881 (4 lanes)
+r02 (snapshot) placement     -90.4      -4,533      -66.8 (1) not run  n/a    not recorded
+r03 06fa58c    placement     -1.5       -10.5       -63.3 (1) not run  n/a    8,128 (2)
+r04 d926508    placement     +26.4      0           -67.2 (1) not run  n/a    8,141 (2)
+r05 2c64cef    placement     -146.8     -8,703      n/a (1)   not run  n/a    n/a
+r06 0fccdb3    placement     +8.1       0           n/a (1)   not run  n/a    8,098 (2)
+r07 0fccdb3    global route  -7.5 (3)   n/a         +6.9 (3)  870 (4)  n/a    n/a
+r08 6152bd6    placement     +17.4      0           n/a (1)   not run  n/a    n/a
+r09 0fccdb3    global route  n/a        n/a         n/a       0 (5)    n/a    n/a
+r10 fe07d29    global route  +0.2 (3)   n/a         +9.1 (3)  0        n/a    n/a
+r11 02f9c79    global route  -12.6 (6)  -5,632 (6)  +10 (6)   0        n/a    n/a
+r12 3ef07f7    detail route  -83.3 (7)  -10,014 (7) n/a       0        (8)    n/a
+r13 aa94cea    GDS, sign-off -118.3 (9) -17,893 (9) -49.5 (9) 0        1 (10) 9,170 (11)
+=== ========== ============= ========== =========== ========= ======== ====== ===============
 
 (1) Ideal clocks before the clock tree, so hold is not yet repaired.
 (2) Design area less 12,241 um2 of macros, after placement and repair,
@@ -41,6 +42,12 @@ r12   3ef07f7    detail route  -83.3 (7) -10,014 (7) n/a        0         (8)   
 (7) At global route without repair, global-route parasitics.
 (8) 24,091 violations after the first pass of detailed route, one from
     the 20th pass on; stopped in the 41st pass, with no database written.
+(9) Sign-off run on the final database without the ECO stage, extracted
+    parasitics; TNS is the flow's final report. Hold is -60.7 ps at SS.
+(10) One M4 spacing violation after the 20 passes of detailed route (two
+     DRC deck markers at the same place).
+(11) Cell area of the sign-off run: standard cells without fill, decap
+     or taps.
 
 Run r08 is `.ci/run` in a fresh clone with an empty HOME: it passed in 21
 minutes (Yosys 131 s, floorplan 122 s, placement 857 s), with the flow's

@@ -10,42 +10,43 @@ It is one flat ASAP7 block at 1.125 GHz with 16 SRAM macros and about
 SystemVerilog RTL through OpenROAD-flow-scripts with the team's own Tcl
 hooks.
 
-![Placed block, run r06](runs/r06_placed.png)
-
 ## Status
 
-The block is **not signed off**. The RTL is frozen, and the testbench,
-constraints and the flow through placement and the clock tree are complete
-at full size. Global route converges with no overflow, but timing repair
-after it could not be finished in the flow (run r11), so the flow now
-routes without it and repairs timing in an ECO stage on the routed
-database. Detailed route of run r12 came down to one violation after 20
-passes but had not ended after 41 and was stopped with the session, so
-there is no routed database, no GDS, no hand-off view and no whole
-sign-off run yet. Detailed route now stops after 20 passes. The open items are listed in `signoff/pending`. The figures below come
-from commit `0fccdb3` (placement run r06, mutant run of `make function`)
-unless the source says otherwise.
+The block is **not signed off**: the whole sign-off run ends in SIGNOFF
+FAIL. The RTL is frozen, and the flow runs from a clean checkout to GDS.
+The first whole `signoff run`, in both modes (`func`, `shift`) and at
+every corner, ran on the routed database of run r13 (commit `f511c90`;
+detailed route at `aa94cea`, final stages without the ECO stage, which is
+what `make final ECO=0` gives) and is recorded in `runs/signoff.csv`. 22
+checks pass; slack, electrical, clocks, ir, routing, drc and rtl fail, and
+each miss stands in `signoff/pending` with its figure. The own checks ran
+on the same database: five pass, the clock report fails. The ECO stage on
+the routed database (run r14) has repaired setup and hold with extracted
+parasitics but has not yet given a database that went through sign-off.
+The figures below come from run r13 unless the source says otherwise.
 
 The targets against the measured results are given in the following table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | at most 48 core cycles a superblock | 47.346 | bench run `workload` |
-| Clock | 888.889 ps at SS, 0.63 V, 100 C, 5% OCV | placed WNS +8.1 ps (ideal clocks); +0.2 ps setup and +9.1 ps hold after the tree (run r10); -83.3 ps setup with global-route parasitics before repair, -12.6 ps after it (run r11) | runs r06, r10, r11 |
-| Size | about 48,000 cells at 4 lanes | 46,950 cells without buffers and ties | run r06 |
+| Throughput | at most 48 core cycles a superblock | 47.346 | bench run `workload`, sign-off run r13 |
+| Clock | 888.889 ps at SS, 0.63 V, 100 C, 5% OCV | setup -118.3 ps at SS (586 endpoints), +79.4 at TT, +159.9 at FF; shift mode +6.1 ns | sign-off run r13 |
+| Hold | not negative at any corner | -60.7 ps at SS, -46.0 at TT, -49.5 at FF, both modes | sign-off run r13 |
+| Size | about 48,000 cells at 4 lanes | 46,950 cells without buffers and ties; 63,683 placed cells | sign-off run r13 |
 | Lanes | 3 to 4, planned 4 | 4 (3 lanes give 40,386 cells and 64 cycles a superblock) | run r01 |
-| Outline | 4.5:1 strip, 52% starting utilization | 422.820 x 93.960 um (39,728 um2), 51.85% with scan flops | run r06 |
-| Macros | 16 in one row between two bands | 16, placed by query, floorplan check passes | run r06 |
-| SRAM clock lead | 60 to 150 ps over every bank-side register | 60.1 to 145.5 ps over the corners (placement parasitics) | run r10 database, verification plan Section 6.5 |
-| Clock leaf slew | at most 60 ps at the typical corner | 84.1 ps on 23 pins after the tree, open | run r10 |
-| Global route | no overflow | 0 with per-layer adjustments (870 with the stock ones, run r07) | runs r10 to r12 |
-| Routing layers | M1 to M7 signals, M8 and M9 power | one detailed-route violation (M2 short) left after 20 passes; no database written | run r12 |
-| SLVT share | at most 35% of cells | 2.8% after the tree | run r10 database |
-| Static IR drop | at most 3% per rail | 1.31% VDD, 1.09% VSS (estimate on a placed database) | physical plan, Section 5 |
-| Bank read latency | 5 cycles, equal for all 12 banks | 2 + 3 = 5 register stages for every bank in the placed netlist | run r06 |
-| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | `signoff run --only coverage` at 0fccdb3 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% | `signoff run --only mutants` at 0fccdb3 |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; early (sdc, constrained, exceptions, taps) passes on the placed database; the rest not run | `make function`, `make early` |
+| Outline | 4.5:1 strip, 52% starting utilization | 422.820 x 93.960 um (39,728 um2), 51.86% with scan flops at the floorplan | floorplan check, run r13 |
+| Macros | 16 in one row between two bands | 16, floorplan check and sign-off macros check pass | run r13 |
+| SRAM clock lead | 60 to 150 ps over every bank-side register | 40.0 to 206.0 ps over the corners on the routed database, open (60.1 to 145.5 ps on the tree database, run r10) | clock report, run r13 |
+| Clock leaf slew | at most 60 ps at the typical corner | 64.4 ps on 13 pins, open | sign-off run r13 |
+| Port registers | within the port budget's skew | 83.8 ps from the mean at SS (limit 44.4), open | sign-off run r13 |
+| Routing layers | M1 to M7 signals, M8 and M9 power | routed on M2 to M7, 611,336 um; one M4 spacing violation left, open | sign-off run r13 |
+| SLVT share | at most 35% of cells | 2.9% | own check, run r13 |
+| Static IR drop | at most 3% per rail | VDD within the limit, VSS 3.36%, open | sign-off run r13 |
+| Bank read latency | 5 cycles, equal for all 12 banks | 2 + 3 = 5 register stages for every bank in the final netlist | own check, run r13 |
+| Scan | 16 chains, flushed in the final netlist | 16 chains, 820 shift cycles, no wrong bit | own check, run r13 |
+| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | sign-off run r13 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% | sign-off run r13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir, routing, drc, rtl | sign-off run r13, `runs/signoff.csv` |
 
 The sign-off configuration's size setting (`cells = 96000`) is twice the
 48,000 cells of the requirements, so the size check cannot catch a block
@@ -57,6 +58,8 @@ RTL change after it needs a reason from a report, a review finding or a
 failing test.
 
 The run records are in `runs/`, with the runs table in `runs/runs.rst`.
+
+![Routed block, run r13](runs/r13_routed.png)
 
 ## Tools
 
@@ -94,7 +97,7 @@ Other targets:
 | `make scan-shift` | flush of every scan chain of the placed netlist |
 | `make bank-latency`, `make bank-table` | read pipeline trace and hand-off bank table |
 | `make vt-share` | SLVT share of the cells |
-| `make route`, `make eco`, `make final` | detailed route, timing repair on the routed database, GDS |
+| `make route`, `make eco`, `make final` | detailed route, timing repair on the routed database (`ECO=0` takes the routed database as it is), GDS |
 | `make views`, `make picture` | hand-off views and the layout picture of the final database |
 
 `build/` holds every generated file and is never committed.
