@@ -172,9 +172,12 @@ $(BUILD)/5_3_fillcell.odb: $(STAMPS)/route.sum
 
 # Timing repair on the routed database, with extracted parasitics. Its
 # result takes the place of the flow's 5_route.odb. ECO=0 takes the routed
-# database as it is (the flow's own copy step), for a run that states that
-# its ECO was left out; the stamp records the choice.
-ECO         ?= 1
+# database as it is (the flow's own copy step); the stamp records the
+# choice. ECO=0 is the default for now: in run r14 the ECO's detailed
+# route counted 687,105 violations halfway through its first pass and
+# could not end in a working session, so the signed-off path (run r13)
+# leaves the ECO out. ECO=1 runs it.
+ECO         ?= 0
 
 eco: $(BUILD)/5_route.odb
 

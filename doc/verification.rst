@@ -193,6 +193,13 @@ with three decimals, which sign-off holds to the specification's limit of
 48. Memory is always ready in that run and the run ends a few register
 accesses after the frame, so its activity is that of sustained operation.
 
+The ``workload`` run, and the ``maxtile`` run at 180 cycles of read
+latency, also assert N at most 48, so that a slow design fails the bench
+itself. The planted fault ``tests/faults/lane_gap.patch`` (a lane idles
+four cycles after the last step of each tile) is held to fail the bench
+by the sign-off configuration's faults entry; the faults check passed with
+it in the sign-off run of run r13.
+
 4 Sensitivity
 =============
 

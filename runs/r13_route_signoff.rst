@@ -10,8 +10,9 @@ Run r13: Detailed Route, GDS and the First Whole Sign-off Run
 Run r13 took the global-route database that `make groute` wrote at commit
 d8da380 through `make route` at commit aa94cea (NUM_CORES 4), and then
 through the final stages and a whole `signoff run` without the ECO stage.
-The routed database of this run is the one that `make final ECO=0` gives
-from commit 3f55dac on; the final stages ran in a folder of their own
+The routed database of this run is the one that `make final` gives with
+the ECO stage left out (ECO=0, the default since run r14); the final
+stages ran in a folder of their own
 (the flow's own targets do-5_route to do-gds), so that the ECO stage could
 run beside them in the main build folder (run r14).
 
@@ -120,6 +121,16 @@ Other figures of the run: wire length 611,336 um and 689,079 vias; cell
 area 9,169.7 um2 (63,683 placed cells, utilization 55.9% with macros and
 taps); power 97.2 mW on the workload (74.2 mW of it in the SRAMs, by their
 Liberty); superblock interval 47.346 cycles.
+
+Hand-off views
+==============
+
+`make views VIEW_DB=` the final database of this run wrote the GDS, LEF,
+netlist, SDC, extracted SPEF, pin order and one Liberty timing model for
+each corner, each corner in an OpenROAD session of its own. The
+clock-to-output of wr_awvalid at the smallest load reads 871.1 ps slow,
+657.4 ps typical and 538.5 ps fast, so the fast view carries fast delays.
+The views were not checked against a parent.
 
 Own checks
 ==========

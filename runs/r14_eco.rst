@@ -88,5 +88,7 @@ Next
 - Find why the ECO's detailed route counts so many violations: try the
   stage on a small block first, and compare with a route in which every
   wire is destroyed and the guides are kept.
+- The flow leaves the ECO stage out unless ECO=1 is given, so that
+  `make signoff` from a clean checkout gives the database of run r13.
 - Keep a database after the repair and legalization (before the global
   route), so that the route can be tried again without the repair.

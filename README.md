@@ -17,7 +17,8 @@ FAIL. The RTL is frozen, and the flow runs from a clean checkout to GDS.
 The first whole `signoff run`, in both modes (`func`, `shift`) and at
 every corner, ran on the routed database of run r13 (commit `f511c90`;
 detailed route at `aa94cea`, final stages without the ECO stage, which is
-what `make final ECO=0` gives) and is recorded in `runs/signoff.csv`. 22
+what `make final` gives, since the ECO stage is left out unless `ECO=1`)
+and is recorded in `runs/signoff.csv`. 22
 checks pass; slack, electrical, clocks, ir, routing, drc and rtl fail, and
 each miss stands in `signoff/pending` with its figure. The own checks ran
 on the same database: five pass, the clock report fails. The ECO stage on
@@ -97,7 +98,7 @@ Other targets:
 | `make scan-shift` | flush of every scan chain of the placed netlist |
 | `make bank-latency`, `make bank-table` | read pipeline trace and hand-off bank table |
 | `make vt-share` | SLVT share of the cells |
-| `make route`, `make eco`, `make final` | detailed route, timing repair on the routed database (`ECO=0` takes the routed database as it is), GDS |
+| `make route`, `make eco`, `make final` | detailed route, timing repair on the routed database (left out unless `ECO=1`, see run r14), GDS |
 | `make views`, `make picture` | hand-off views and the layout picture of the final database |
 
 `build/` holds every generated file and is never committed.
