@@ -73,14 +73,18 @@ reported the following.
        Completing 20% with 0 violations.
        Completing 30% with 687105 violations.
        Completing 50% with 687105 violations.
+       Completing 60% with 1109117 violations.
 
 Against the 24,091 violations of the first pass of a full route (run r13),
 687,105 violations for 8,261 rerouted nets say that the router does not
-take the wires that the ECO left in place as finished routes. Neither the
-router's log nor this run tells why; the cause is open. At the pace of
-run r13's passes this route cannot converge within the session, so run
-r14 gave no database, and the sign-off run stands on run r13, routed
-without the ECO.
+take the wires that the ECO left in place as finished routes. The log
+also holds 2,122 warnings 'marker bloat 4x width but could not find two
+grids to add marker cost' on markers about 20 nm wide on M2 and M3 (the
+first ones at x 49.6, y 91.1 um, near the north edge). Neither the
+router's log nor this run tells why so many violations arise; the cause
+is open. The run was stopped at 60% of its first pass, since it was not
+converging, so run r14 gave no database, and the sign-off run stands on
+run r13, routed without the ECO.
 
 Next
 ====
