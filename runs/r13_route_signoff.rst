@@ -102,7 +102,13 @@ constrained, exceptions, goals and faults (22 checks). frozen, rebuilt,
 antenna and levels had nothing to judge, and record wrote the run's
 figures to `runs/signoff.csv`. The verdict was SIGNOFF FAIL, since the
 pending rows for these misses were written after the run had read the
-list.
+list. The same run at commit 22d0eb8, with those rows and without
+--record, gave the same figures and the following verdict.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN ketou_fbc (not signed off): 23 passed; open: rtl, routing, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels
 
 The worst slack by mode and corner is given in the following table (ns).
 

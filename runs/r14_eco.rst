@@ -81,17 +81,26 @@ take the wires that the ECO left in place as finished routes. The log
 also holds 2,122 warnings 'marker bloat 4x width but could not find two
 grids to add marker cost' on markers about 20 nm wide on M2 and M3 (the
 first ones at x 49.6, y 91.1 um, near the north edge). Neither the
-router's log nor this run tells why so many violations arise; the cause
-is open. The run was stopped at 60% of its first pass, since it was not
+router's log nor this run alone tells why so many violations arise (see
+the probe below). The run was stopped at 60% of its first pass, since it was not
 converging, so run r14 gave no database, and the sign-off run stands on
 run r13, routed without the ECO.
+
+A probe then ran the same detailed route on run r13's routed database
+with no change at all (build-folder script, not part of the flow). It
+reported 0 violations at 20% of its first pass and 1 at 30% and 40%, and
+was stopped there. So the router does keep finished wires, and the
+violations of run r14 come from the ECO's own changes. The likely cause,
+not yet shown, is that the 2,505 hold buffers and the moved and resized
+cells sit under wires of nets that kept them, since the ECO destroys only
+the wires of nets connected to changed cells.
 
 Next
 ====
 
-- Find why the ECO's detailed route counts so many violations: try the
-  stage on a small block first, and compare with a route in which every
-  wire is destroyed and the guides are kept.
+- Destroy also the wires of nets that cross the footprint of a new,
+  moved or resized cell, or every wire with the guides kept, and compare
+  the violations of the first pass with the probe's.
 - The flow leaves the ECO stage out unless ECO=1 is given, so that
   `make signoff` from a clean checkout gives the database of run r13.
 - Keep a database after the repair and legalization (before the global

@@ -13,17 +13,22 @@ hooks.
 ## Status
 
 The block is **not signed off**: the whole sign-off run ends in SIGNOFF
-FAIL. The RTL is frozen, and the flow runs from a clean checkout to GDS.
-The first whole `signoff run`, in both modes (`func`, `shift`) and at
-every corner, ran on the routed database of run r13 (commit `f511c90`;
-detailed route at `aa94cea`, final stages without the ECO stage, which is
-what `make final` gives, since the ECO stage is left out unless `ECO=1`)
-and is recorded in `runs/signoff.csv`. 22
-checks pass; slack, electrical, clocks, ir, routing, drc and rtl fail, and
-each miss stands in `signoff/pending` with its figure. The own checks ran
-on the same database: five pass, the clock report fails. The ECO stage on
-the routed database (run r14) has repaired setup and hold with extracted
-parasitics but has not yet given a database that went through sign-off.
+OPEN, with every miss on the pending list. The RTL is frozen, and the
+committed make targets reach GDS. The stages of run r13 up to detailed
+route were made by them over several sessions, and its final stages ran
+the same flow targets in a folder of their own; `make signoff` has not
+yet run from a clean checkout in one go. The first whole `signoff run`, in both modes (`func`,
+`shift`) and at every corner, ran on the routed database of run r13
+(commit `f511c90`; detailed route at `aa94cea`, final stages without the
+ECO stage, which is what `make final` gives, since the ECO stage is left
+out unless `ECO=1`) and is recorded in `runs/signoff.csv`. Run again at
+commit `22d0eb8` with the pending list complete, it gave SIGNOFF OPEN: 23
+checks pass (record among them); slack, electrical, clocks, ir, routing,
+drc and rtl fail, and each miss stands in `signoff/pending` with its
+figure. The own checks ran on the same database: five pass, the clock
+report fails. The ECO stage on the routed database (run r14) repaired
+setup and hold by its own estimate, but its detailed route did not
+converge, so no ECO database has gone through sign-off.
 The figures below come from run r13 unless the source says otherwise.
 
 The targets against the measured results are given in the following table.
@@ -47,7 +52,7 @@ The targets against the measured results are given in the following table.
 | Scan | 16 chains, flushed in the final netlist | 16 chains, 820 shift cycles, no wrong bit | own check, run r13 |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | sign-off run r13 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% | sign-off run r13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir, routing, drc, rtl | sign-off run r13, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks, ir, routing, drc, rtl open | sign-off run r13 at `22d0eb8`, `runs/signoff.csv` |
 
 The sign-off configuration's size setting (`cells = 96000`) is twice the
 48,000 cells of the requirements, so the size check cannot catch a block
@@ -79,8 +84,8 @@ It runs the reference model's tests, the sign-off checks of function
 (lock, design, bench, coverage, mutants) beside the flow through placement with its
 placed-design checks, then the floorplan check and `signoff run --early`
 on the placed database. A run from a fresh clone with an empty HOME took
-21 minutes on 15 cores (placement 14 minutes), just over the 20 minutes
-aimed at.
+21 minutes on 15 cores (placement 14 minutes, run r08); the last CI run
+before run r13 took 1,842 s, over the 20 minutes aimed at.
 
 Other targets:
 
