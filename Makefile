@@ -175,7 +175,8 @@ $(BUILD)/5_3_fillcell.odb: $(STAMPS)/route.sum
 # database as it is (the flow's own copy step); the stamp records the
 # choice. ECO=0 is the default for now: in run r14 the ECO's detailed
 # route counted 687,105 violations halfway through its first pass and
-# could not end in a working session, so the signed-off path (run r13)
+# was stopped as it was not converging, so the path that went through
+# the sign-off run (run r13)
 # leaves the ECO out. ECO=1 runs it.
 ECO         ?= 0
 
