@@ -54,6 +54,10 @@ corner for hold.
    tns max -17893.3
    tns min -13219.3
 
+`make final` at commit 5f8d271 in the main build folder, where the ECO
+stage is left out by default, then wrote the same final netlist and DEF
+byte for byte (510 s) and the same final-report slack.
+
 The layout picture of the routed block is `r13_routed.png` (`make picture`
 on the final database).
 
