@@ -114,6 +114,11 @@ list. The same run at commit 22d0eb8, with those rows and without
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF OPEN ketou_fbc (not signed off): 23 passed; open: rtl, routing, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels
 
+`make signoff` at commit 150c810, on the main build folder that `make
+final` had just written, gave the same verdict line with the record check
+passing, then ran the own checks with the results below, and exited with
+an error since the clock report fails.
+
 The worst slack by mode and corner is given in the following table (ns).
 
 ===== ====== ========== =========

@@ -17,8 +17,9 @@ OPEN, with every miss on the pending list. The RTL is frozen, and the
 committed make targets reach GDS. The stages of run r13 up to detailed
 route were made by them over several sessions; its final stages ran the
 same flow targets in a folder of their own, and `make final` at `5f8d271`
-wrote the same netlist and DEF byte for byte. `make signoff` has not yet
-run from a clean checkout in one go. The first whole `signoff run`, in both modes (`func`,
+wrote the same netlist and DEF byte for byte. `make signoff` at
+`150c810` on that build gave SIGNOFF OPEN and ran the own checks; it has
+not yet run from a clean checkout in one go. The first whole `signoff run`, in both modes (`func`,
 `shift`) and at every corner, ran on the routed database of run r13
 (commit `f511c90`; detailed route at `aa94cea`, final stages without the
 ECO stage, which is what `make final` gives, since the ECO stage is left
