@@ -28,14 +28,6 @@ proc report_state {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# The resizer estimates the nets that it changes from its parasitics
-# source. repair_timing sets that source to the detailed route on a routed
-# design, and the nets it changes are then estimated from global routes,
-# which after detailed route need not reach every pin: repair_design
-# stopped with RSZ-0074 on run r17 (net _32652_, three pins in two gcells).
-# Placement estimates are made first, so that Steiner trees can stand in,
-# and the extracted parasitics then replace them on every net.
-estimate_parasitics -placement
 extract 5_4_eco_before
 report_state "Before the ECO"
 
@@ -60,7 +52,6 @@ global_route -start_incremental
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp \
   -max_iterations 200 -verbose
-est::set_parasitics_src placement
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose
