@@ -31,6 +31,7 @@ r13 aa94cea    GDS, sign-off -118.3 (9) -17,893 (9) -49.5 (9) 0        1 (10) 9,
 r14 3f55dac    ECO, stopped  -12.1 (12) n/a         +5.0 (12) n/a      (13)   n/a
 r15 7679650    global route  +2.3 (3)   0 (3)       +8.3 (3)  87 (14)  n/a    n/a
 r16 cfcafc6    detail route  -32.9 (15) -122.7 (15) -17.0(15) 0        0      n/a
+r17 610a912    GDS, sign-off -70.4 (16) -4,706 (16) -13.3(16) 0        0      9,003 (11)
 === ========== ============= ========== =========== ========= ======== ====== ===============
 
 (1) Ideal clocks before the clock tree, so hold is not yet repaired.
@@ -61,6 +62,10 @@ r16 cfcafc6    detail route  -32.9 (15) -122.7 (15) -17.0(15) 0        0      n/
      less derated upper layers it was run again.
 (15) After the repair at global route, global-route parasitics, SS and
      FF; the run was stopped at the start of its ECO stage.
+(16) make signoff in one go from a clean checkout; sign-off run on the
+     routed database (the ECO stage stopped with RSZ-0074 and the chain
+     took the routed database as it was), extracted parasitics; setup at
+     SS in func, hold at FF in both modes, TNS of the sign-off run.
 
 Run r08 is `.ci/run` in a fresh clone with an empty HOME: it passed in 21
 minutes (Yosys 131 s, floorplan 122 s, placement 857 s), with the flow's
