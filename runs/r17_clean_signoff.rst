@@ -3,9 +3,9 @@
 .. make signoff in one go from a clean checkout
 .. ==========================================================================
 
-=================================================
+=====================================================
 Run r17: make signoff in One Go from a Clean Checkout
-=================================================
+=====================================================
 
 Run r17 is `make signoff` in a fresh clone of commit 610a912 with an empty
 build folder, started at 11:37:50 UTC and run once, without a restart or a

@@ -12,59 +12,52 @@ hooks.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (run r13,
-SIGNOFF OPEN) is on the database before the changes below. Run r16, which
-carries them, reached a routed database with no violation and was stopped
-in its ECO stage, so no sign-off run has read it yet.
+Release 1.0 (tag `v1.0`, notes in `doc/release_notes.rst`). The block is **not signed off**: the sign-off
+verdict of run r17 is SIGNOFF FAIL, with setup, hold and slew misses and
+the own clock report open. Run r17 is `make signoff` in one go from a
+clean checkout of commit `610a912` with an empty build folder (record
+`runs/r17_clean_signoff.rst`, 3 h 20 min at 8 threads). Its ECO stage
+stopped with RSZ-0074 and the chain took the routed database as it was,
+so the sign-off run read the routed database without an ECO. The rows
+that stay open are in `signoff/pending`, each with run r17's figure.
 
-Run r16 is `make signoff` in a fresh clone with an empty build folder
-(record `runs/r16_clean_signoff.rst`). It started at commit `34d5f17`; its
-repair at global route was stopped twice and the chain was started again
-in the same clone, so its stages from global route on come from commit
-`cfcafc6`, and its sign-off run from that commit's configuration. It is
-therefore not yet the run in one go from a clean checkout that the
-release needs. It routed to no violation in 7,043 s and was stopped at the
-start of its ECO stage for lack of session time, so its final stages,
-sign-off run, own checks and views have not run. Figures below name
-their run.
+Closed on run r17's database: routing and DRC (no violation), the rtl
+check, capacitance, static IR drop, core_clk port skew and clock slew,
+the output setup to wr_awvalid, and every own check but the clock report
+(floorplan, four-state, SLVT share, bank latency, scan shift). Open:
+setup -70.4 ps at SS on the lane to write-crossbar paths, hold -13.3 ps
+at FF on 12 scan inputs, 57 slew pins at SS (48 at FF, 26 at TT),
+cfg_clk 36.5 to 39.0 ps earlier than core_clk (window 30 ps), the SRAM
+clock lead of u_bank_y0 at FF (58.1 ps, window 60 to 150), and the ECO
+stage. Since `610a912` only records and documents changed.
 
-The changes since the first sign-off run (run r13) answer its findings,
-listed as C1 to C9 in the review table: the synchronized core reset now
-reaches the logic through 29 local copies (an RTL change after the freeze,
-specification Section 10); synthesis keeps register names for the rtl
-check; the grid keeps its stacks on the south band's top rail and puts
-its stack pads on the routing tracks; scan chains follow clock-gate
-groups; slow clock leaves are split beside their driver instead of being
-buffered along the wire; timing is repaired at global route with
-unchanged cells locked; the ECO stage is back in the chain; and the
-sign-off configuration counts the specification's macro power instead of
-the kit's placeholder clock energy. CI stops at global placement and took
-875 s.
-
-The targets against the measured results are given in the following table.
+The targets against the measured results are given in the following
+table. Every figure of run r17 comes from commit `610a912`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | at most 48 core cycles a superblock | 47.346 | bench run `workload`, sign-off function checks at `5912c73` |
-| Clock | 888.889 ps at SS, 0.63 V, 100 C, 5% OCV | run r13: setup -118.3 ps at SS; run r16 at global route after repair: -32.9 ps (write-crossbar word registers), global-route parasitics | sign-off run r13; run r16 flow report |
-| Hold | not negative at any corner | run r13: -60.7 ps at SS; run r16 at global route: -17.0 ps on five scan inputs | sign-off run r13; run r16 flow report |
-| Size | about 48,000 cells at 4 lanes | 47,160 cells without buffers and ties, 50,647 with macros | synthesis, run r16 |
-| Outline | 4.5:1 strip, die 39,728.0 to 39,728.4 um2 | 422.820 x 93.960 um (39,728.17 um2) | floorplan, runs r13 and r16 |
-| Routing | no violation | 0 violations after detailed route, 621,503 um, 699,737 vias | run r16 |
-| Static IR drop | at most 3% per rail | VDD 1.99%, VSS 2.65% on run r13's database with the specification's macro power | sign-off power and ir checks at `958afa6` |
-| Power | on the workload | 48.8 mW (run r13's database, specification macro power) | sign-off power check at `958afa6` |
-| Hold buffers | (plan: a small repair after routing) | 5,845 after the tree and 662 at global route (run r16), against 10,111 and none in run r13 | runs r13, r16 |
-| SRAM clock lead | 60 to 150 ps | 56.3 to 155.2 ps after the tree (placement parasitics), three just outside; routed figure not yet read | run r16 |
-| Coverage | 90% of lines and branches | 100% lines, 99.83% branches | sign-off function checks at `5912c73` |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0% and 95% | sign-off function checks at `5912c73` |
+| Throughput | at most 48 core cycles a superblock | 47.346 | bench, sign-off run r17 |
+| Clock | 888.889 ps at SS, 0.63 V, 100 C, 5% OCV | setup -70.4 ps at SS in func, 370 endpoints (open) | sign-off run r17 |
+| Hold | not negative at any corner | -13.3 ps at FF in both modes, 12 endpoints (open) | sign-off run r17 |
+| Electrical | slew 320 ps, capacitance within limits | 57 slew pins at SS, worst 372.7 ps (open); capacitance passes | sign-off run r17 |
+| Size | about 48,000 cells at 4 lanes | 50,631 synthesized cells with macros; cell area 9,002.7 um2 | sign-off run r17 |
+| Outline | 4.5:1 strip, die 39,728.0 to 39,728.4 um2 | 422.820 x 93.960 um (39,728.2 um2) | sign-off run r17 |
+| Routing | no violation | 0 violations, 621,504 um, 699,737 vias; routing and DRC checks pass | run r17 |
+| Static IR drop | at most 3% per rail | ir check passes | sign-off run r17 |
+| Power | on the workload | 48.9 mW | sign-off run r17 |
+| Hold buffers | (plan: a small repair after routing) | 5,845 after the tree and 662 at global route | run r17 |
+| Clock report | SRAM lead 60 to 150 ps, cfg_clk within 30 ps of core_clk | leads 58.1 to 149.6 ps (u_bank_y0 at FF outside); cfg_clk -36.5 to -39.0 ps (open) | own check, run r17 |
+| Bank latency | 5 cycles for every bank | 12 banks at 2 + 3 = 5 | own check, run r17 |
+| Coverage | 90% of lines and branches | passes | sign-off run r17 (figures at `5912c73`: 100% lines, 99.83% branches) |
+| Mutants | 85% of 30, 70% of 20 in control | passes | sign-off run r17 (figures at `5912c73`: 90.0% and 95%) |
 | CI | 20 minutes | 875 s from a fresh clone with an empty HOME | CI measurement at `1e4cad4` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on run r13; run r16 not yet signed off | sign-off run r13, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off run r17, `runs/signoff.csv` |
 
 The RTL was frozen at commit `0fccdb3`; the one change since is listed in
 the specification, Section 10, with its reason. The run records are in
 `runs/`, with the runs table in `runs/runs.rst`.
 
-![Routed block, run r13](runs/r13_routed.png)
+![Routed block, run r17](runs/r17_routed.png)
 
 ## Tools
 
