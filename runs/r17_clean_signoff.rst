@@ -54,7 +54,10 @@ carried run r13's figures: nothing fails under them any more, so the rtl
 check (C7), the M4 spacing violation (C6), the core_clk port skew and
 clock slew (C4), the output setup to wr_awvalid (C1) and the capacitance
 pins (C8) are closed on this database. The rows were removed after the
-run. What still fails is given in the following table.
+run. With the rows renewed from run r17's figures, `signoff run --only
+slack,electrical` on the same database (commit 4aa6ccf) read SIGNOFF
+PARTIAL with slack and electrical OPEN, every failing item under its
+pending row. What still fails is given in the following table.
 
 ==================== =============================================================
 Item                 Run r17 (routed database, extracted parasitics)
