@@ -126,7 +126,11 @@ export MAX_ROUTING_LAYER       = M7
 # margin 3,640 endpoints needed a buffer each (run r16, 40 minutes), so
 # the margin is 10 ps, as after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
-export GRT_SETUP_MARGIN        = 0
+# The setup repair at global route reached +0.1 ps by its own estimate
+# (run r18), and legalization, the hold buffers and the incremental route
+# after it left -32.9 ps; the routed database then read -70.4 ps (run
+# r17). The repair keeps a margin of 40 ps for the first of those losses.
+export GRT_SETUP_MARGIN        = 40
 export GRT_HOLD_MARGIN         = 10
 export GRT_SLEW_MARGIN         = 15
 export GRT_CAP_MARGIN          = 15
