@@ -177,16 +177,17 @@ $(BUILD)/5_3_fillcell.odb: $(STAMPS)/route.sum
 # routed database as it is, says so in its log and in stage_times.txt,
 # and the chain goes on, so that the sign-off run still reads the block.
 ECO         ?= 1
-ECO_TIMEOUT ?= 2400
+ECO_TIMEOUT ?= 4800
 
 eco: $(BUILD)/5_route.odb
 
 $(STAMPS)/eco.sum: $(BUILD)/5_3_fillcell.odb FORCE
-	$(call stamp, echo ECO=$(ECO); cat $(STAMPS)/route.sum; $(call settings,ECO); sha256sum $(BUILD)/5_3_fillcell.odb flow/eco/eco.tcl)
+	$(call stamp, echo ECO=$(ECO); cat $(STAMPS)/route.sum; $(call settings,ECO); sha256sum $(BUILD)/5_3_fillcell.odb $(wildcard flow/eco/*.tcl) flow/route/pre_global_route.tcl)
 
 $(BUILD)/5_route.odb: $(STAMPS)/eco.sum
 ifeq ($(ECO),1)
-	$(call timed, timeout $(ECO_TIMEOUT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(call timed, { timeout $(ECO_TIMEOUT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	    && timeout $(ECO_TIMEOUT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; } \
 	  || { echo "ECO stage failed or timed out: the routed database is taken as it is" | tee -a $(BUILD)/logs/5_4_eco.log; \
 	       echo "eco-fallback" >> $(BUILD)/logs/stage_times.txt; $(ORFS) do-5_route do-5_route.sdc; }, eco)
 else

@@ -153,10 +153,16 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # ECO
 # ==========================================================================
 
-# Margins in ps for the repair on the routed database, and its hold
-# buffers at most 0.5% of the cells, so that the route after it stays small
-export ECO_SETUP_MARGIN        = 5
+# Margins in ps and percent for the repair on the routed database, and
+# its hold buffers at most 0.5% of the cells, so that the route after it
+# stays small. The setup repair read +10.8 ps by its own estimate where
+# the extracted database then read -6.2 ps (run r19), so its margin is
+# 20 ps.
+export ECO_SETUP_MARGIN        = 20
+export ECO_SETUP_ITERATIONS    = 300
 export ECO_HOLD_MARGIN         = 5
+export ECO_SLEW_MARGIN         = 10
+export ECO_CAP_MARGIN          = 10
 export ECO_MAX_BUFFER_PERCENT  = 0.5
 
 # ==========================================================================

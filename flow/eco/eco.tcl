@@ -1,6 +1,6 @@
 # ==========================================================================
 # eco.tcl
-# Timing repair on the routed database
+# Clock balance and timing repair on the routed database
 # ==========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,17 +8,15 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The incremental global route uses the route stage's layers.
+source $::env(KETOU_ROOT)/flow/route/pre_global_route.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ==========================================================================
 # Routed timing
 # ==========================================================================
-
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-}
 
 proc report_state {title} {
   puts $title
@@ -28,19 +26,16 @@ proc report_state {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-extract 5_4_eco_before
+# The resizer estimates the nets that it changes from its parasitics
+# source. Placement estimates are made first, so that Steiner trees can
+# stand in for a changed net, and the extracted parasitics then replace
+# them on every net.
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_state "Before the ECO"
 
-# ==========================================================================
-# Repair
-# ==========================================================================
-
-# Setup is repaired by threshold swaps alone, which keep every footprint
-# and every wire. Hold and electrical repair insert buffers, and their
-# number is bounded so that the route that follows stays small.
 proc cell_state {inst} {
-  set master [$inst getMaster]
-  list [$master getWidth] [$master getHeight] {*}[$inst getLocation] [$inst getOrient]
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
 set before [dict create]
@@ -50,19 +45,59 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp \
-  -max_iterations 200 -verbose
-repair_design -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
-  -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose
+# ==========================================================================
+# Clock balance with routed wires
+# ==========================================================================
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
-    lappend changed $inst
+# Both corners are loaded: the late arrival is the slow corner's and the
+# early one the fast corner's.
+suppress_message STA 101
+source $::env(KETOU_ROOT)/flow/eco/clock_balance.tcl
+unsuppress_message STA 101
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+# repair_timing takes the detailed route as its parasitics source on a
+# routed design and estimates a changed net from its global route, which
+# after detailed route need not reach every pin. Buffering there builds
+# trees from those routes and stopped with RSZ-0074 in run r17, so
+# repair_design runs first, on the extracted parasitics, with Steiner
+# trees for the nets that it makes. In run r19 it ran after the setup
+# repair and left two nets of 56 and 65 loads at 357 ps, which it no
+# longer read as violations. Setup is then repaired by moves that keep
+# every net (threshold swap, upsizing, pin swap).
+proc try {title script} {
+  if {[catch {uplevel 1 $script} message]} {
+    puts "ECO: $title stopped: $message"
   }
 }
+
+est::set_parasitics_src placement
+try "electrical repair" {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+}
+try "setup repair" {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap,sizeup,swap \
+    -skip_last_gasp -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+}
+try "hold repair" {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+    -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose
+}
+
+proc changed_cells {} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name] || [dict get $::before $name] ne [cell_state $inst]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+set changed [changed_cells]
 puts "ECO: [llength $changed] new or resized cells"
 
 # No change
@@ -96,53 +131,37 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+set changed [changed_cells]
+puts "ECO: [llength $changed] cells new, resized or moved after legalization"
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # ==========================================================================
 # Route
 # ==========================================================================
 
-# The global router takes the wires off the nets of changed cells itself
-# and frees their tracks. Wires destroyed ahead of it stay counted as use,
-# and on overflow it rips up kept nets in the congested cells too, so it
-# runs first and may leave overflow to the detailed router.
 global_route -end_incremental -allow_congestion -verbose
 
-# Kept nets beside a new cell stopped the router when a pin lost its
-# access points (DRT-1231, a scan enable 5.7 um from a new buffer), so the
-# nets of every cell within 6 um of a changed one lose their wires too.
-# Areas are filed in 1 um bins of y.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {6 * $dbu}]
-set areas [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] \
-    [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
-  for {set bin [expr {[lindex $area 2] / $dbu}]} {$bin <= [lindex $area 3] / $dbu} {incr bin} {
-    dict lappend areas $bin $area
-  }
-}
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  for {set bin [expr {[$box yMin] / $dbu}]} {$bin <= [$box yMax] / $dbu && !$near} {incr bin} {
-    if {![dict exists $areas $bin]} continue
-    foreach area [dict get $areas $bin] {
-      lassign $area x0 x1 y0 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        set near 1
-        break
-      }
+source $::env(KETOU_ROOT)/flow/eco/eco_nets.tcl
+
+# The nets of changed cells, and the nets whose wires on the lower layers
+# cross a changed cell, lose their wires, so that no kept wire covers a
+# new pin.
+set touched [eco_nets $changed]
+
+# Nets named in the detailed route's last violations are routed again too.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set drc_nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $name $net
+      dict set drc_nets $name 1
     }
   }
-  if {!$near} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
+  close $channel
+  puts "ECO: [dict size $drc_nets] nets named in the route's violations"
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -152,8 +171,39 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [dict size $touched] nets to route again"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    lappend route_args $flag $::env($name)
+  }
+}
+
+# A kept net whose pin loses its access points beside a new cell stops
+# the router (DRT-1231). That net loses its wires too, and the route is
+# run again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} break
+  if {$attempt > 3 || ![regexp {Pin (\S+)/\S+ does not have} $message -> inst_name]} {
+    error "ECO: detailed route stopped: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "ECO: detailed route stopped on an unknown cell: $message"
+  }
+  puts "ECO: $message; the nets of $inst_name lose their wires"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
 
 # ==========================================================================
 # Fill and write
@@ -163,8 +213,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract 5_4_eco_after
-report_state "After the ECO"
-
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# Extraction comes after the database is written (see eco_extract.tcl).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_state "After the ECO"
