@@ -32,6 +32,8 @@ r14 3f55dac    ECO, stopped  -12.1 (12) n/a         +5.0 (12) n/a      (13)   n/
 r15 7679650    global route  +2.3 (3)   0 (3)       +8.3 (3)  87 (14)  n/a    n/a
 r16 cfcafc6    detail route  -32.9 (15) -122.7 (15) -17.0(15) 0        0      n/a
 r17 610a912    GDS, sign-off -70.4 (16) -4,706 (16) -13.3(16) 0        0      9,003 (11)
+r18 41030b7    ECO, stopped  -70.4 (17) -4,483 (17) -11.0(17) 0        (18)   n/a
+r19 b9619fa    GDS, sign-off +3.5 (19)  0 (19)      -2.4 (19) 0        0      9,021 (11)
 === ========== ============= ========== =========== ========= ======== ====== ===============
 
 (1) Ideal clocks before the clock tree, so hold is not yet repaired.
@@ -55,7 +57,8 @@ r17 610a912    GDS, sign-off -70.4 (16) -4,706 (16) -13.3(16) 0        0      9,
 (12) The ECO's own estimate after its repair on run r13's routed
      database, with its 5 ps margins counted; no database was written.
 (13) 687,105 violations halfway through the first pass of the ECO's
-     detailed route, 1,109,117 at 60%; stopped.
+     detailed route, 1,109,117 at 60%; stopped. The cause, extraction in
+     the same session, was found in run r18.
 (14) Trial of the scan order on run r13's frozen netlist and floorplan,
      with the pre-change core reset. Global route ended with an overflow
      of 87 in one gcell column at x 171 um in the north band, and with
@@ -66,6 +69,14 @@ r17 610a912    GDS, sign-off -70.4 (16) -4,706 (16) -13.3(16) 0        0      9,
      routed database (the ECO stage stopped with RSZ-0074 and the chain
      took the routed database as it was), extracted parasitics; setup at
      SS in func, hold at FF in both modes, TNS of the sign-off run.
+(17) The flow's extraction of the routed database ahead of the ECO
+     stage, hold at FF; the database repeats run r17's.
+(18) 942,380 violations at 30% of the first pass of the ECO's detailed
+     route, caused by extraction in the same session; a later attempt was
+     stopped in its third pass with 229.
+(19) Global route with a 40 ps setup margin (commit e4c92ac) and the ECO
+     stage; sign-off run on the ECO database, setup at SS in func, hold at
+     FF in both modes, TNS of the sign-off run.
 
 Run r08 is `.ci/run` in a fresh clone with an empty HOME: it passed in 21
 minutes (Yosys 131 s, floorplan 122 s, placement 857 s), with the flow's

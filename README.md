@@ -12,52 +12,54 @@ hooks.
 
 ## Status
 
-Release 1.0 (tag `v1.0`, notes in `doc/release_notes.rst`). The block is **not signed off**: the sign-off
-verdict of run r17 is SIGNOFF FAIL, with setup, hold and slew misses and
-the own clock report open. Run r17 is `make signoff` in one go from a
-clean checkout of commit `610a912` with an empty build folder (record
-`runs/r17_clean_signoff.rst`, 3 h 20 min at 8 threads). Its ECO stage
-stopped with RSZ-0074 and the chain took the routed database as it was,
-so the sign-off run read the routed database without an ECO. The rows
-that stay open are in `signoff/pending`, each with run r17's figure.
+Release 1.0 (tag `v1.0`, notes in `doc/release_notes.rst`) carries run
+r17. The block is **not signed off**. The latest sign-off verdict, of run
+r19 at commit `b9619fa`, is SIGNOFF FAIL with one hold miss of 2.4 ps,
+five slew pins and one port skew miss of 1.2 ps left, each in
+`signoff/pending`. Run r19 built the database with the committed make
+targets: global route with a 40 ps setup margin, detailed route, the
+ECO stage and `make signoff` (record `runs/r19_grt_margin_eco.rst`). It
+started from the clock-tree database of run r18, the same commit up to
+that stage.
 
-Closed on run r17's database: routing and DRC (no violation), the rtl
-check, capacitance, static IR drop, core_clk port skew and clock slew,
-the output setup to wr_awvalid, and every own check but the clock report
-(floorplan, four-state, SLVT share, bank latency, scan shift). Open:
-setup -70.4 ps at SS on the lane to write-crossbar paths, hold -13.3 ps
-at FF on 12 scan inputs, 57 slew pins at SS (48 at FF, 26 at TT),
-cfg_clk 36.5 to 39.0 ps earlier than core_clk (window 30 ps), the SRAM
-clock lead of u_bank_y0 at FF (58.1 ps, window 60 to 150), and the ECO
-stage. Since `610a912` only records and documents changed.
+Closed on run r19's database: setup at every corner (+3.5 ps at SS),
+routing and DRC (no violation), the rtl check, capacitance, static IR
+drop, clock slew, and every own check, the clock report included
+(cfg_clk within 24.7 ps of core_clk, SRAM leads 62.2 to 142.5 ps). Open:
+hold -2.4 ps at FF on two read-crossbar return registers behind
+u_bank_y6, 5 slew pins at SS (346.5 ps worst, one net), and the port
+skew of bank 8's word-data registers (45.6 ps against 44.4). The ECO
+stage now converges: extraction had been run in the session that routes,
+which made the router read about a million violations (run r18).
 
 The targets against the measured results are given in the following
-table. Every figure of run r17 comes from commit `610a912`.
+table. Every figure of run r19 comes from commit `b9619fa`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | at most 48 core cycles a superblock | 47.346 | bench, sign-off run r17 |
-| Clock | 888.889 ps at SS, 0.63 V, 100 C, 5% OCV | setup -70.4 ps at SS in func, 370 endpoints (open) | sign-off run r17 |
-| Hold | not negative at any corner | -13.3 ps at FF in both modes, 12 endpoints (open) | sign-off run r17 |
-| Electrical | slew 320 ps, capacitance within limits | 57 slew pins at SS, worst 372.7 ps (open); capacitance passes | sign-off run r17 |
-| Size | about 48,000 cells at 4 lanes | 50,631 synthesized cells with macros; cell area 9,002.7 um2 | sign-off run r17 |
-| Outline | 4.5:1 strip, die 39,728.0 to 39,728.4 um2 | 422.820 x 93.960 um (39,728.2 um2) | sign-off run r17 |
-| Routing | no violation | 0 violations, 621,504 um, 699,737 vias; routing and DRC checks pass | run r17 |
-| Static IR drop | at most 3% per rail | ir check passes | sign-off run r17 |
-| Power | on the workload | 48.9 mW | sign-off run r17 |
-| Hold buffers | (plan: a small repair after routing) | 5,845 after the tree and 662 at global route | run r17 |
-| Clock report | SRAM lead 60 to 150 ps, cfg_clk within 30 ps of core_clk | leads 58.1 to 149.6 ps (u_bank_y0 at FF outside); cfg_clk -36.5 to -39.0 ps (open) | own check, run r17 |
-| Bank latency | 5 cycles for every bank | 12 banks at 2 + 3 = 5 | own check, run r17 |
-| Coverage | 90% of lines and branches | passes | sign-off run r17 (figures at `5912c73`: 100% lines, 99.83% branches) |
-| Mutants | 85% of 30, 70% of 20 in control | passes | sign-off run r17 (figures at `5912c73`: 90.0% and 95%) |
+| Throughput | at most 48 core cycles a superblock | 47.346 | bench, sign-off run r19 |
+| Clock | 888.889 ps at SS, 0.63 V, 100 C, 5% OCV | setup +3.5 ps at SS in func, TNS 0 | sign-off run r19 |
+| Hold | not negative at any corner | -2.4 ps at FF in both modes, 2 endpoints (open) | sign-off run r19 |
+| Electrical | slew 320 ps, capacitance within limits | 5 slew pins at SS, worst 346.5 ps (open); capacitance passes | sign-off run r19 |
+| Clocks | port skew 44.4 ps at SS | 45.6 ps, one of 834 port registers (open) | sign-off run r19 |
+| Size | about 48,000 cells at 4 lanes | 50,631 synthesized cells with macros; cell area 9,021.1 um2 | sign-off run r19 |
+| Outline | 4.5:1 strip, die 39,728.0 to 39,728.4 um2 | 422.820 x 93.960 um (39,728.2 um2) | sign-off run r19 |
+| Routing | no violation | 0 violations, 620,732 um, 701,078 vias; routing and DRC checks pass | run r19 |
+| Static IR drop | at most 3% per rail | ir check passes | sign-off run r19 |
+| Power | on the workload | 48.9 mW | sign-off run r19 |
+| Hold buffers | (plan: a small repair after routing) | 5,845 after the tree, 663 at global route, 78 in the ECO | run r19 |
+| Clock report | SRAM lead 60 to 150 ps, cfg_clk within 30 ps of core_clk | leads 62.2 to 142.5 ps; cfg_clk -13.3 to -24.7 ps | own check, run r19 |
+| Bank latency | 5 cycles for every bank | 12 banks at 2 + 3 = 5 | own check, run r19 |
+| Coverage | 90% of lines and branches | passes | sign-off run r19 (figures at `5912c73`: 100% lines, 99.83% branches) |
+| Mutants | 85% of 30, 70% of 20 in control | passes | sign-off run r19 (figures at `5912c73`: 90.0% and 95%) |
 | CI | 20 minutes | 875 s from a fresh clone with an empty HOME | CI measurement at `1e4cad4` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off run r17, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off run r19, `runs/signoff.csv` |
 
 The RTL was frozen at commit `0fccdb3`; the one change since is listed in
 the specification, Section 10, with its reason. The run records are in
 `runs/`, with the runs table in `runs/runs.rst`.
 
-![Routed block, run r17](runs/r17_routed.png)
+![Routed block, run r19](runs/r19_routed.png)
 
 ## Tools
 
