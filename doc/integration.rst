@@ -16,11 +16,16 @@ write master and is set up over an AXI4-Lite slave. Ports, registers and
 access rules are in the document "Ketou-FBC Interface Specification", and
 the outline, pins and power grid are derived in "Ketou-FBC Physical Plan".
 
-Measured figures in these notes come from run r13 at commit ``7eec8d7``.
-The generated tables (Sections 8 and 9) name their generator and are
-written again on every run. Figures that rest on the typical-only SRAM views
-are marked *(estimate)*. The block is not signed off: the sign-off run of
-run r13 ends in SIGNOFF OPEN, with the open checks listed in the README.
+Measured figures in these notes come from run r19 at commit ``b9619fa``,
+the final database of the ECO stage and its ``make signoff`` run. A few
+figures in Sections 10, 11.1 and 11.2 were not read again in run r19.
+They are still those of run r13 at commit ``7eec8d7`` and are marked as
+run r13's where they appear. The generated tables (Sections 8 and 9)
+name their generator and are written again on every run. Figures that
+rest on the typical-only SRAM views are marked *(estimate)*. The block is
+not signed off. The sign-off run of run r19 ends in SIGNOFF FAIL on hold
+at FF and core_clk port skew at SS, with the slew check still open. These
+items are listed in the README.
 
 1 Outline and Neighbours
 ========================
@@ -165,25 +170,27 @@ Feed points       26 on VDD and 26 on VSS, one for each strap under a pad
 The specification allows a static drop of 3% per rail (21 mV at 0.70 V).
 Because the parent's drop up to the bumps adds to the block's, the block
 plans for 2% (14 mV) and leaves 1% (7 mV) to the parent. The sign-off run
-of run r13 measured the drop at the typical corner with the feed points
+of run r19 measured the drop at the typical corner with the feed points
 above, as given in the following table.
 
 ====== ============= ============ ===========================
 Rail   Worst (mV)    Worst (%)    Against the block's 14 mV
 ====== ============= ============ ===========================
-VDD    18.8          2.69         over by 4.8 mV
-VSS    23.5          3.36         over by 9.5 mV
+VDD    13.3          1.90         within by 0.7 mV
+VSS    15.5          2.22         over by 1.5 mV
 ====== ============= ============ ===========================
 
-Both rails are above the block's share, and VSS is above the whole 3%, so
-the drop is an open item. The figure rests on the sign-off power of
-Section 5.3, which counts the SRAMs above the specification's figures.
+VDD is within the block's share. VSS is within the 3% that the sign-off
+check applies, but 1.5 mV above the block's share, so the VSS drop stays
+an open item. Both figures rest on the sign-off power of Section 5.3,
+whose SRAM part comes from the specification's figures and the SRAMs'
+typical-only views *(estimate)*.
 
 5.3 Power on the workload
 -------------------------
 
 Sign-off computes power at the typical corner with the activity of the
-testbench's sustained workload. The figures of run r13 are given in the
+testbench's sustained workload. The figures of run r19 are given in the
 following table.
 
 =============================== ============ ===========================
@@ -191,29 +198,31 @@ Part                            Power (mW)   Basis
 =============================== ============ ===========================
 Clock network                   9.2          workload activity
 Sequential cells                8.9          workload activity
-Combinational cells             4.9          workload activity
+Combinational cells             5.1          workload activity
 Macros, specification figures   23.2         1.5, 2.0 and 0.6 mW each
-Macros, Liberty views           51.0         placeholder clock-pin energy
-Total as signed off             97.2         sign-off power figure
+Macros, Liberty views           2.5          leakage and pin power
+Total as signed off             48.9         sign-off power figure
 =============================== ============ ===========================
 
-The fakeram Liberty views give each macro about 3 mW of clock-pin energy,
-which is a placeholder, and sign-off adds the specification's macro power
-on top. Counting the macros at the specification's figures and their
-Liberty leakage (2.1 mW) alone, the block draws about 48 mW on the
-workload *(estimate)*.
+In run r19 the macros' Liberty views add only their leakage (2.1 mW) and
+0.5 mW of pin and output-net power, with no clock-pin energy, and sign-off
+adds the specification's macro power to that. More than half of the
+total rests on the specification's macro figures and the typical-only
+SRAM views *(estimate)*.
 
 6 Test
 ======
 
 Scan has 16 chains, all flops but the reset synchronizers being scan
-flops. The chains of run r13 are given in the following table.
+flops. The chains of run r19 are given in the following table. In that
+run the scan shift simulation passed through all 16 chains in 821 shift
+cycles.
 
 ========== ========= ========== ==========================================
 Chain      Clock     Flops      Notes
 ========== ========= ========== ==========================================
 0          cfg_clk   398        every register of the AXI4-Lite slave
-1 to 15    core_clk  755 or 756 stitched by location from west to east
+1 to 15    core_clk  756 or 757 stitched by location from west to east
 ========== ========= ========== ==========================================
 
 Chain n runs from scan_in[n] on the west edge to scan_out[n] on the east
@@ -231,7 +240,7 @@ returns its data to the encoder's input register exactly 5 core_clk cycles
 after the encoder's read-address register. The encoder's block sequencing
 depends on that latency, so it must not change at hand-off. The stages are
 given in Section 2.4 of the block specification. The block's own check
-traces them on the final netlist, and in run r13 it found 2 + 3 = 5
+traces them on the final netlist, and in run r19 it found 2 + 3 = 5
 register stages for every bank with one structure for all twelve. The
 length tables and the two 64x256 buffers are read by the tile fetch, the
 lanes and the packer. They are not on this pipeline and not in the table.
@@ -252,8 +261,7 @@ pins to the centroid of the encoder's cells. Lengths are in um.
 
 Stages 1 to 2 and 2 to 3 end or start at the SRAM, whose views are typical
 only with a 10% derate, so their slacks are estimates. The table of run
-r19 (the ECO database) is the following; the other figures in these
-notes are still run r13's unless they say otherwise.
+r19 (the ECO database) is the following.
 
 .. Generated by make bank-table (flow/checks/bank_table.tcl) from 6_final.odb of run r19 at commit b9619fa.
 
@@ -332,10 +340,10 @@ u_bank_y7   544.9 / 93.9  653.2 / 49.2  671.0 / 90.8   773.9 / 2.4  711.4 / 45.9
 ========== ============= ============= ============= ============= =============
 
 In run r19 every stage meets setup at every corner, with 314.7 ps left at
-least (u_bank_y1, stage 0 to 1, at SS). Stage 3 to 4 of u_bank_y6, from
-the read-data register to the read crossbar's return register, misses
-hold by 2.4 ps at FF, the hold miss that stays open. Every other stage
-meets hold.
+least (u_bank_y1, stage 0 to 1, at SS). Stage 3 to 4, from the read-data
+register to the read crossbar's return register, misses hold at FF by
+2.4 ps on u_bank_y6 and by 1.5 ps on u_bank_c3. These are the two hold
+misses that stay open, and every other stage meets hold.
 
 u_bank_y0 is the farthest bank at 286.4 um in runs r17 and r19 (276.3 um
 in run r13), more than the 210 um that the physical plan expected. The
@@ -354,9 +362,9 @@ so the order numbers count along each edge in that direction. A bus is one
 row with its first and last bit, the positions of their centres and the
 pitch. The pin centres lie at y = 93.864 um on the north edge, y = 0.096 um
 on the south edge, x = 0.096 um on the west edge and x = 422.724 um on the east
-edge. The pin order of run r13 is the following.
+edge. The pin order of run r19 is the following.
 
-.. Generated by flow/views/layout_views.tcl (make views) from 6_final.odb.
+.. Generated by flow/views/layout_views.tcl (make views) from 6_final.odb of run r19 at commit b9619fa.
 
 ====== ===== ============================ =========== ===================== =======
 Edge   Layer Port                         Order       Position (um)         Pitch
@@ -452,7 +460,8 @@ through an SRAM rests on those views *(estimate)*. Setup and hold arcs are
 single values, taken with an ideal edge at the port, and clock-to-output
 arcs are tables against the output load. The parent must time the model
 with propagated clocks, because with ideal clocks every input check moves
-by the model's shortest clock tree path (275 ps at SS).
+by the model's shortest clock tree path. That path was 275 ps at SS in
+run r13 and was not read again in run r19.
 
 The kit has one extraction rule set, so the three SPEF files hold one
 extraction. The SDC files are written with every reference pin of the port
@@ -472,14 +481,14 @@ beside the final database. It requires the LEF's size to equal the die,
 every port of either file to be in the other with the same direction and
 use, each signal pin on the same edge and layers with the same shapes to
 the database unit, VDD and VSS to have M9 shapes, and an obstruction over
-the whole die on M1 to M7. On run r13 it reads the following.
+the whole die on M1 to M7. On run r19 it reads the following.
 
 .. code-block:: text
 
    lef_check: pass, 422.820 x 93.960 um, 877 signal pins and 2 supply pins as in 6_final.def
 
-On a copy of the LEF with rd_rdata[5] moved one pitch east it fails as
-follows.
+On a copy of run r13's LEF with rd_rdata[5] moved one pitch east it fails
+as follows. This case was not repeated in run r19.
 
 .. code-block:: text
 
@@ -518,36 +527,38 @@ which a correct model differs from the block.
   12.6 ps.
 
 The larger term, rounded up, gives 15 ps (1.7% of the core_clk period).
-The results of run r13 are given in the following table in ps: the block's
-slack without derates (Block), the model's slack (Model) and their
-difference, with the block's derated slack of sign-off (Derated) beside
-them.
+The slews and the delay in these two items were read on run r13's
+database and not again in run r19. The results of run r19 are given in
+the following table in ps: the block's slack without derates (Block), the
+model's slack (Model) and their difference, with the block's derated
+slack of sign-off (Derated) beside them.
 
 ======== ====== ============== ========= ========= ========= ==========
 Corner   Check  Port             Derated     Block     Model Difference
 ======== ====== ============== ========= ========= ========= ==========
-slow     setup  rd_rdata[0]        303.8     357.2     361.4        4.2
-slow     hold   rd_rdata[0]         56.1     109.3     106.6       -2.8
-slow     setup  rd_rdata[255]      337.0     389.0     390.1        1.1
-slow     output wr_awaddr[12]      268.3     278.8     266.9      -11.9
-slow     output csr_rdata[0]       657.0     668.0     663.8       -4.2
-slow     setup  csr_wdata[0]       227.8     293.3     288.1       -5.2
-typical  setup  rd_rdata[0]        374.4     414.3     417.5        3.3
-typical  hold   rd_rdata[0]         24.2      63.8      61.6       -2.2
-typical  setup  rd_rdata[255]      400.6     439.4     440.7        1.3
-typical  output wr_awaddr[12]      342.3     349.3     341.4       -7.9
-typical  output csr_rdata[0]       729.6     737.1     733.4       -3.7
-typical  setup  csr_wdata[0]       391.5     440.4     437.9       -2.5
-fast     setup  rd_rdata[0]        416.3     448.5     450.4        1.9
-fast     hold   rd_rdata[0]          9.8      42.0      40.5       -1.5
-fast     setup  rd_rdata[255]      435.5     467.0     467.7        0.7
-fast     output wr_awaddr[12]      379.3     384.5     378.9       -5.6
-fast     output csr_rdata[0]       770.4     775.9     773.0       -3.0
-fast     setup  csr_wdata[0]       478.4     518.0     516.4       -1.5
+slow     setup  rd_rdata[0]        219.9     273.5     271.1       -2.4
+slow     hold   rd_rdata[0]        127.9     181.7     189.7        8.0
+slow     setup  rd_rdata[255]      264.7     316.2     309.3       -6.8
+slow     output wr_awaddr[12]      285.9     295.5     295.0       -0.6
+slow     output csr_rdata[0]       648.5     659.9     657.6       -2.3
+slow     setup  csr_wdata[0]       269.6     333.6     325.5       -8.1
+typical  setup  rd_rdata[0]        319.1     359.1     357.9       -1.2
+typical  hold   rd_rdata[0]         77.3     117.5     121.2        3.7
+typical  setup  rd_rdata[255]      350.4     388.7     385.6       -3.1
+typical  output wr_awaddr[12]      353.5     360.0     358.2       -1.8
+typical  output csr_rdata[0]       723.5     731.4     728.7       -2.7
+typical  setup  csr_wdata[0]       427.0     474.6     470.6       -3.9
+fast     setup  rd_rdata[0]        374.2     406.7     406.2       -0.5
+fast     hold   rd_rdata[0]         48.0      80.7      82.7        2.0
+fast     setup  rd_rdata[255]      395.0     425.9     424.5       -1.3
+fast     output wr_awaddr[12]      389.5     394.2     392.1       -2.1
+fast     output csr_rdata[0]       765.5     771.4     768.8       -2.6
+fast     setup  csr_wdata[0]       509.5     547.7     545.8       -1.9
 ======== ====== ============== ========= ========= ========= ==========
 
-The check was seen to fail on a model written with the driving cell left
-on the clock ports, which ``write_timing_model`` adds to every arc.
+On run r13's database the check was seen to fail on a model written with
+the driving cell left on the clock ports, which ``write_timing_model``
+adds to every arc. This case was not repeated in run r19.
 
 .. code-block:: text
 
@@ -561,11 +572,11 @@ on the clock ports, which ``write_timing_model`` adds to every arc.
    model_check slow: 3 arc(s) outside 15 ps
 
 The gap between the derated and the nominal slack in the table is the
-block's own OCV, which the nominal model leaves out. It is up to 65.5 ps on
-the sampled arcs at SS. The block's sign-off times its port paths against
-the budgets of Section 4 with those derates, so a parent that holds its
-side of the boundary to the budgets is covered. A parent that times across
-the boundary with the model alone must add that margin.
+block's own OCV, which the nominal model leaves out. In run r19 it is up
+to 64.0 ps on the sampled arcs at SS. The block's sign-off times its port
+paths against the budgets of Section 4 with those derates, so a parent
+that holds its side of the boundary to the budgets is covered. A parent
+that times across the boundary with the model alone must add that margin.
 
 12 Open Hand-off Conditions
 ===========================
@@ -587,4 +598,4 @@ owners of the neighbouring blocks until they are confirmed.
 
 The block itself is handed over when it signs off inside the frozen
 outline with the bank read latency unchanged. That has not happened yet in
-run r13.
+run r19.
