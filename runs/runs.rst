@@ -34,6 +34,7 @@ r16 cfcafc6    detail route  -32.9 (15) -122.7 (15) -17.0(15) 0        0      n/
 r17 610a912    GDS, sign-off -70.4 (16) -4,706 (16) -13.3(16) 0        0      9,003 (11)
 r18 41030b7    ECO, stopped  -70.4 (17) -4,483 (17) -11.0(17) 0        (18)   n/a
 r19 b9619fa    GDS, sign-off +3.5 (19)  0 (19)      -2.4 (19) 0        0      9,021 (11)
+r20 (branch)   ECO, stopped  +2.2 (20)  0 (20)      +0.6 (20) 0        (21)   n/a
 === ========== ============= ========== =========== ========= ======== ====== ===============
 
 (1) Ideal clocks before the clock tree, so hold is not yet repaired.
@@ -77,6 +78,11 @@ r19 b9619fa    GDS, sign-off +3.5 (19)  0 (19)      -2.4 (19) 0        0      9,
 (19) Global route with a 40 ps setup margin (commit e4c92ac) and the ECO
      stage; sign-off run on the ECO database, setup at SS in func, hold at
      FF in both modes, TNS of the sign-off run.
+(20) The flow's extraction after the first of two ECO rounds (hold
+     margin 10 ps, slew margin 20%) on run r19's routed database; a
+     trial kept off the committed flow.
+(21) 12 violations after the 20 passes of round 1; round 2 was stopped
+     in its eighth pass with 135.
 
 Run r08 is `.ci/run` in a fresh clone with an empty HOME: it passed in 21
 minutes (Yosys 131 s, floorplan 122 s, placement 857 s), with the flow's
