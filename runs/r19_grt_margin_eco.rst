@@ -128,5 +128,9 @@ run.
 Next
 ====
 
-The ECO stage at its new margins (10 ps hold, 20% slew) in two rounds,
-the second on the first one's extracted result, is run r20.
+Run r20 tried the ECO stage in two rounds with a 10 ps hold margin and a
+20% slew margin. It was stopped unconverged and is not in the flow (see
+its record). What is left needs targeted moves: a hold margin only on
+the endpoints that sign-off reads under 5 ps, a split of the one slow
+repeater net by its extracted load, and a port skew fix on bank 8's
+word-data gate that keeps its setup margin.

@@ -30,7 +30,9 @@ hold -2.4 ps at FF on two read-crossbar return registers behind
 u_bank_y6, 5 slew pins at SS (346.5 ps worst, one net), and the port
 skew of bank 8's word-data registers (45.6 ps against 44.4). The ECO
 stage now converges: extraction had been run in the session that routes,
-which made the router read about a million violations (run r18).
+which made the router read about a million violations (run r18). A trial
+of two ECO rounds with wider hold and slew margins (run r20) was stopped
+unconverged and is not in the flow.
 
 The targets against the measured results are given in the following
 table. Every figure of run r19 comes from commit `b9619fa`.
