@@ -26,8 +26,8 @@ Closed on run r19's database: setup at every corner (+3.5 ps at SS),
 routing and DRC (no violation), the rtl check, capacitance, static IR
 drop, clock slew, and every own check, the clock report included
 (cfg_clk within 24.7 ps of core_clk, SRAM leads 62.2 to 142.5 ps). Open:
-hold -2.4 ps at FF on two read-crossbar return registers behind
-u_bank_y6, 5 slew pins at SS (346.5 ps worst, one net), and the port
+hold -2.4 ps at FF on two read-crossbar return registers (behind
+u_bank_y6 and u_bank_c3), 5 slew pins at SS (346.5 ps worst, one net), and the port
 skew of bank 8's word-data registers (45.6 ps against 44.4). The ECO
 stage now converges: extraction had been run in the session that routes,
 which made the router read about a million violations (run r18). A trial
