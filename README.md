@@ -54,7 +54,7 @@ table. Every figure of run r19 comes from commit `b9619fa`.
 | Bank latency | 5 cycles for every bank | 12 banks at 2 + 3 = 5 | own check, run r19 |
 | Coverage | 90% of lines and branches | passes | sign-off run r19 (figures at `5912c73`: 100% lines, 99.83% branches) |
 | Mutants | 85% of 30, 70% of 20 in control | passes | sign-off run r19 (figures at `5912c73`: 90.0% and 95%) |
-| CI | 20 minutes | 875 s from a fresh clone with an empty HOME | CI measurement at `1e4cad4` |
+| CI | 20 minutes | 379 s from a fresh clone with an empty HOME | CI measurement at `bddf4d1` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off run r19, `runs/signoff.csv` |
 
 The RTL was frozen at commit `0fccdb3`; the one change since is listed in
@@ -100,8 +100,10 @@ run that took the flow through detailed placement took 1,842 s. Placement
 alone takes about 21 minutes in the full flow (in run r13, 12 minutes of
 global placement, 3.5 of resizing and 4 of detailed placement and its
 checks). With the flow cut at global placement, `.ci/run`
-in a fresh clone with an empty HOME passed in 875 s, on a machine shared
-with other flow runs. Its steps took the times in the following table.
+in a fresh clone with an empty HOME passed in 875 s at commit `1e4cad4`,
+on a machine shared with other flow runs, and in 379 s at commit
+`bddf4d1` on an idle machine. The steps of the first took the times in
+the following table.
 
 | Step | Time (s) |
 |---|---|
