@@ -23,16 +23,16 @@ estimate, and legalization, 662 hold buffers and the incremental route
 left -32.9 ps. The routed database then read -70.4 ps (run r17). With
 the margin the repair changed more cells and kept more of its slack.
 
-============================== ============= =============
-Global route, after repair     r18 (margin 0) r19 (margin 40)
-============================== ============= =============
-Setup at SS (ps)               -32.9         -16.6
-Setup TNS (ps)                 -122.7        -28.3
-Hold at FF (ps)                -17.0         -17.4
-Resized cells                  110           978
-Hold buffers                   662           663
-Stage time (s)                 1,187         1,442
-============================== ============= =============
+============================== =============== ===============
+Global route, after repair     r18 (margin 0)  r19 (margin 40)
+============================== =============== ===============
+Setup at SS (ps)               -32.9           -16.6
+Setup TNS (ps)                 -122.7          -28.3
+Hold at FF (ps)                -17.0           -17.4
+Resized cells                  110             978
+Hold buffers                   662             663
+Stage time (s)                 1,187           1,442
+============================== =============== ===============
 
 The worst paths are still u_write_xbar.g_bank[10] and g_bank[5]
 word_data[41], from a lane's predictor output entry through the bank
